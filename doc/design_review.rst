@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it.
+Each finding below was shown with a failing case. The table gives the fix that
+the design carries and the test or run that covers it. Bench runs are named
+as in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four exponents share one 256x32 word with no write mask. A lane could
+       read slot 0's exponent before the word was written, and an
+       end-of-sounding flush could overwrite exponents that lanes had not
+       read yet.
+     - serious
+     - Ingest writes the whole exponent word with every tone from a register
+       kept across soundings, starts slot 4j only after the four old slots at
+       address j are read, and lanes read the exponent as a fourth load beat.
+     - bench runs ``test=ring`` and ``test=gaps``; the datapath unit test's
+       full-ring cases; the four-state reset run
+   * - R2
+     - The psi chain starts in slot 2 and ends in slot 15, so the angle stage
+       needs 225 cycles, and without gain correction equal magnitudes give
+       psi(3,1) = 23.2 degrees instead of 35.3.
+     - moderate
+     - 225 cycles planned, gain correction inside each 15-cycle vectoring.
+     - the model's stage count, the angle unit test's cycle count, the
+       directed equal-magnitude tone, the ``test=workload`` figure
+   * - R3
+     - A gated unit saw at most one clock edge of its synchronous reset, so
+       its counters kept random values.
+     - serious
+     - Each clock gate's enable is forced on while its unit's reset stage is
+       asserted, and the minimum reset length is specified (5 cycles).
+     - bench on netlists from random starts (sign-off gatesim), the
+       four-state reset simulation, the minimum-length reset in
+       ``test=reset``
+   * - R4
+     - The ports stayed open for three cycles into reset, and a report cut by
+       reset had no last beat.
+     - moderate
+     - Port flops are reset by the first tree stage and released after the
+       last unit; the interface states the outcome of a cut report.
+     - ``test=reset`` checks the cycle at which each port stops and resumes,
+       and a beat in the first cycle after reset
+   * - R5
+     - A psi at pi/2 ends just above the range and wrapped to index 0; a psi
+       just below 0 became the top index.
+     - moderate
+     - The psi index saturates, the phi index wraps.
+     - directed vectors with hand-worked codewords in the angle unit test and
+       in ``test=directed``
+   * - R6
+     - ``scan_out`` is tied low in the RTL but wired in the netlist, so plain
+       equivalence fails; a chain ending on an unreset flop leaves
+       ``scan_out`` unknown after reset.
+     - moderate
+     - Equivalence holds ``scan_en`` at 0 and leaves the scan outputs out;
+       each chain ends on a reset flop.
+     - the CI equivalence run; the scan shift simulation
+   * - R7
+     - The locked cell ceiling lets the size check pass at 240,000 cells.
+     - serious (limit kept)
+     - The lane count is chosen from the first synthesis to come nearest
+       80,000 cells.
+     - the trial synthesis record in ``runs/``
+   * - R8
+     - M1, M2 and M8 run horizontally, so rails boxed in between macros were
+       reached by no strap.
+     - moderate
+     - A VDD and VSS strap pair is centred on each pin channel and each
+       pocket, placed by querying the macros.
+     - the grid check of early sign-off and of the full run, and static IR
+   * - Risk
+     - Reviewers counted the math stage at 225, 230 and 290 cycles.
+     - carried
+     - The schedule table must fit 240 cycles before the lane RTL is written.
+     - the model's count, the math unit test's measured cycles,
+       ``test=workload``
+   * - C1
+     - Nt = 3, Nc = 2, chain 0 on antenna 3 only and chain 1 on antenna 1
+       only: column 2 was reported on antenna 2.
+     - serious
+     - When column 1 is zero above its last row, those entries are set to
+       zero and column 2 is normalized by the phase of -v(1,2).
+     - ``test=degenerate``, the model's rebuild check
+   * - C2
+     - After a reset in mid-report the MAC joined the cut report to the
+       next one.
+     - serious
+     - The interface requires the MAC to discard a partly received report
+       when this block is reset; the bench's receiver clears only through
+       that connection.
+     - ``test=reset``
+   * - C3
+     - A psi vectoring of two zero entries turned column 2 by about 99.9
+       degrees while reporting 89.6.
+     - serious
+     - A vectoring of (0, 0) gives angle 0 and leaves its followers
+       unchanged, without gain correction.
+     - ``test=degenerate``, the angle unit test's zero-pair case

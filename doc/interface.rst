@@ -1,0 +1,222 @@
+Interface of chebec_cbf
+=======================
+
+chebec_cbf takes the channel estimates of a sounding on its channel port and
+returns the compressed beamforming report on its report port. Everything you
+need to drive and check the block from its pins is on this page. The numbers
+inside the report (angles and SNR) are defined in :doc:`algorithm`.
+
+Ports
+-----
+
+Every port is synchronous to ``core_clk``. Every input is registered inside
+the block, and no input reaches an output through logic alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 8 63
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - west
+     - The only clock, 1.11 GHz in functional mode and 200 MHz in scan shift
+   * - ``core_rst_n``
+     - in
+     - 1
+     - west
+     - Synchronous reset, active low
+   * - ``ch_valid``
+     - in
+     - 1
+     - north
+     - A channel beat is offered
+   * - ``ch_ready``
+     - out
+     - 1
+     - north
+     - The block takes the beat; a beat moves in a cycle where both are high
+   * - ``ch_type``
+     - in
+     - 1
+     - north
+     - 1 for a configuration beat, 0 for a channel beat
+   * - ``ch_data``
+     - in
+     - 192
+     - north
+     - Configuration fields, or one receive chain's eight complex entries
+   * - ``rpt_valid``
+     - out
+     - 1
+     - south
+     - A report beat is offered
+   * - ``rpt_ready``
+     - in
+     - 1
+     - south
+     - The MAC takes the beat
+   * - ``rpt_last``
+     - out
+     - 1
+     - south
+     - The beat is the last one of a report
+   * - ``rpt_data``
+     - out
+     - 256
+     - south
+     - Report bits, the first bit of the report in bit 0 of the first beat
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - Scan shift enable, also the test enable of every clock gate; 0 in
+       functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - west
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - west
+     - Scan chain outputs, tied low in the RTL and connected by the flow
+
+``ch_ready`` and ``rpt_valid`` come straight from flip-flops. ``rpt_ready`` is
+taken into a two-entry skid buffer, so it may fall at any time without losing
+a beat. ``rpt_valid``, ``rpt_last`` and ``rpt_data`` hold their values while
+``rpt_ready`` is low. The channel port may drop ``ch_valid`` at any cycle.
+
+Configuration beat
+------------------
+
+A sounding starts with one configuration beat (``ch_type`` = 1). Bits not
+listed must be zero and are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Bits
+     - Field
+     - Values
+   * - 3:0
+     - ``nt``
+     - AP antennas, 2 to 8
+   * - 5:4
+     - ``nc``
+     - Columns of V, 1 or 2
+   * - 6
+     - ``ng``
+     - Grouping: 0 for Ng = 4, 1 for Ng = 16
+   * - 10:8
+     - ``bw``
+     - Bandwidth: 0 = 20, 1 = 40, 2 = 80, 3 = 160, 4 = 320 MHz
+   * - 13:12
+     - ``codebook``
+     - Angle bits (phi/psi): 0 = SU 4/2, 1 = SU 6/4, 2 = MU 7/5, 3 = MU 9/7
+   * - 27:16
+     - ``noise``
+     - Noise power per entry, as 64 log2(N0) with N0 in input LSB squared,
+       unsigned
+
+A configuration with ``nt``, ``nc`` or ``bw`` out of range is discarded,
+together with every channel beat up to the next valid configuration. The
+sounding is then not reported.
+
+Channel beats and the tone grid
+-------------------------------
+
+After the configuration beat the estimator sends two channel beats for each
+occupied tone, in ascending tone order, receive chain 0 first. Entry k
+(AP antenna k, 0 to 7) of a beat is ``ch_data[24k+23:24k]``, with I in the low
+12 bits and Q in the high 12 bits, each in two's complement. Entries of
+antennas at or above ``nt`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bandwidth (MHz)
+     - Occupied tones N
+     - Grouped tones, Ng = 4
+     - Grouped tones, Ng = 16
+   * - 20
+     - 242
+     - 62
+     - 17
+   * - 40
+     - 484
+     - 122
+     - 32
+   * - 80
+     - 996
+     - 250
+     - 64
+   * - 160
+     - 1992
+     - 499
+     - 126
+   * - 320
+     - 3984
+     - 997
+     - 250
+
+Tones are numbered 0 to N-1 in the order they arrive. Ingest keeps tone t when
+t is a multiple of Ng, or when t is N-1, and drops the others after their two
+beats. The grouped tones of a sounding are reported in this order.
+
+A sounding ends with the second beat of tone N-1. Channel beats that arrive
+after that, or before any valid configuration, are taken and dropped.
+
+A configuration beat that arrives before the previous sounding has ended
+closes that sounding early. Its report then holds the grouped tones that were
+complete, and a chain-0 beat still waiting for its chain-1 beat is dropped. A
+sounding closed with no complete grouped tone gives no report.
+
+Report
+------
+
+A report is a bit string sent in 256-bit beats, bit 0 of the string in bit 0
+of the first beat. The last beat is padded with zeros and carries
+``rpt_last``. Reports leave in the order of their configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Field
+     - Bits
+     - Content
+   * - Average SNR, stream 0
+     - 8
+     - Two's complement, 0.25 dB a step, 0 at 22 dB
+   * - Average SNR, stream 1
+     - 8
+     - As stream 0; zero when ``nc`` = 1
+   * - Angles of each grouped tone
+     - see below
+     - Tone by tone in tone order, angles in the standard order
+   * - Delta SNR (MU codebooks only)
+     - 4 per stream and tone
+     - Tone by tone, stream 0 first; two's complement, 1 dB a step
+
+Each angle is an index, least significant bit first. For a tone the order is
+phi(1,1) to phi(Nt-1,1), psi(2,1) to psi(Nt,1), then, when ``nc`` = 2,
+phi(2,2) to phi(Nt-1,2) and psi(3,2) to psi(Nt,2). A tone has Nt-1 phi and
+Nt-1 psi indices when ``nc`` = 1 and 2Nt-3 of each when ``nc`` = 2, so an
+8x2 tone with MU 9/7 takes 13 x 9 + 13 x 7 = 208 bits.
+
+Reset
+-----
+
+``core_rst_n`` is sampled by a register at the west edge and reaches the units
+through a pipelined tree of reset registers. It must be held low for at least
+the number of cycles given in :ref:`reset-timing`. A reset discards every
+sounding in flight, clears the rings and the configuration queue, and ends a
+report that is being sent without ``rpt_last``.

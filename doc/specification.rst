@@ -1,0 +1,271 @@
+chebec_cbf block specification
+==============================
+
+chebec_cbf is the compressed beamforming feedback engine of a Wi-Fi 7 2x2
+client chip. It takes the channel estimates that the channel estimator
+produces after a null data packet (NDP), computes the IEEE 802.11 compressed
+beamforming report for up to 8 AP antennas and 2 receive chains, and streams
+the packed report to the MAC. The access point uses the report to steer SU and
+MU-MIMO transmissions. The block is one flat ASAP7 hard macro closed at
+1.11 GHz at the slow corner (SS, 0.63 V, 100 C). The chip has one instance.
+
+The pin-level behaviour is in :doc:`interface`. The numbers inside the report
+are defined unit by unit in :doc:`ingest`, :doc:`math_stage`,
+:doc:`angle_engine` and :doc:`report_path`, and the reference model in
+``model/`` computes them bit for bit.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Target
+   * - Clock
+     - ``core_clk`` at 1.11 GHz (900.9 ps) in functional mode, 200 MHz in
+       scan shift; one domain, no asynchronous input
+   * - Uncertainty
+     - 27 ps setup, 8 ps hold
+   * - Channel port
+     - input delay 315 ps, because the channel estimator abuts the north edge
+   * - Report port
+     - output delay 405 ps, because the MAC's buffer sits across its own block
+   * - Other ports
+     - 450 ps (half the period) in functional mode, 2 ns in scan shift
+   * - Outline
+     - 4:1 rectangle, fixed at RTL freeze from a 63% starting utilization
+   * - Layers
+     - M1 to M7 for signals, M8 and M9 for power
+   * - Static IR drop
+     - at most 3% per rail, with each macro at its full-rate power
+   * - Vt mix
+     - SLVT at most 32% of cells, LVT unrestricted
+   * - Throughput
+     - one 8x2 tone per 256 cycles in each lane, sustained
+   * - Size
+     - about 80,000 standard cells with four lanes, and 18 SRAM macros
+
+Architecture
+------------
+
+A sounding enters as one configuration beat and two channel beats per
+occupied tone. Ingest keeps the tones on the grouping grid, normalizes each to
+a shared exponent and writes it to the channel buffer, a ring of 1,024 tone
+slots. The tones are handed to the lanes round robin. Each lane holds two
+tones: its math stage computes the right singular vectors V of the tone and
+its squared singular values, and its angle stage extracts and quantizes the
+Givens angles of V. The packer takes the lanes' results in tone order and
+writes the packed angle bits into the report buffer, another ring. Once a
+sounding is complete, the streamer computes the average and delta SNR and
+sends the report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Function
+   * - ``cbf_reset_tree``
+     - Registers ``core_rst_n`` at the west edge and distributes it in three
+       pipelined stages
+   * - ``cbf_ingest``
+     - Parses configuration beats, keeps the grouped tones, pairs the two
+       receive chains, normalizes each tone and writes it to the channel
+       buffer; holds the configuration queue
+   * - ``cbf_chanbuf``
+     - 12 x 256x128 and 1 x 256x32 macros, write and read arbitration, the
+       bank mux and the pipelined read bus to the lanes
+   * - ``cbf_lane`` (x ``LANES``)
+     - Math stage and angle stage, an output queue and the lane's clock gate
+   * - ``cbf_lane_math``
+     - Householder QR of H^H on a pipelined complex multiply-accumulate,
+       CORDIC-based complex Jacobi step for the 2x2 SVD, V = Q U and the
+       phase normalization of V's last row
+   * - ``cbf_angle_engine``
+     - A phi and a psi vectoring loop with their followers, gain correction
+       and the codebook quantizers
+   * - ``cbf_snr``
+     - Per-tone SNR of each stream through a fixed log table
+   * - ``cbf_packer``
+     - Bit-packs the angles in tone order into the report buffer and keeps
+       the per-tone SNR
+   * - ``cbf_streamer``
+     - 4 x 256x256 and 1 x 256x32 macros' read side: averages, deltas and the
+       report port
+   * - ``cbf_sram_*``, ``cbf_clock_gate``
+     - The only places where kit macros and ICG cells are instantiated
+
+The lane count ``LANES`` is the size parameter. It is set in
+``rtl/cbf_config.vh`` and is accepted from 2 to 5.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 22 50
+
+   * - Macro
+     - Count
+     - Use
+     - Organization
+   * - ``fakeram_256x128``
+     - 12
+     - Channel buffer
+     - Slot s in bank group s mod 4 at address s div 4; word w of the slot
+       in macro 3(s mod 4) + w
+   * - ``fakeram7_256x32``
+     - 1
+     - Exponents
+     - Four 8-bit exponents a word at address s div 4
+   * - ``fakeram7_256x256``
+     - 4
+     - Report buffer
+     - Ring of 1,024 words, word k in macro k mod 4, with a 64-word SNR
+       area for each of two soundings
+   * - ``fakeram7_256x32``
+     - 1
+     - Delta SNR
+     - Eight 4-bit deltas a word, for the sounding being streamed
+
+Every macro is single port with no write mask, and its read data is
+registered next to the macro. The fakeram clock-to-output is 218 ps in its
+typical-only Liberty and 240 ps with the 10% derate that sign-off applies to
+a view with no corners. Where two requests meet on one macro, the read wins;
+:doc:`ingest` and :doc:`report_path` give the outcome of each case.
+
+Cycle budget
+------------
+
+A lane must finish one 8x2 tone every 256 cycles, sustained across
+back-to-back soundings, which is one tone every 64 cycles with four lanes.
+Both lane stages are scheduled within 240 cycles at Nt = 8 and Nc = 2. The
+remaining 6% covers configuration beats, the ring hand-over and arbitration
+stalls. The schedule tables are in :doc:`math_stage` and :doc:`angle_engine`,
+and the reference model counts them. The lane's schedule does not depend on
+the data or on Nt, so the lanes stay in step and the packer receives the
+tones in order.
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``core_clk``, which enters at the west edge and is built
+as one tree along the logic strip. The SRAM clock pins are taken off the
+macro tree and hung on the register tree, so the macros and the registers
+that capture their read data are clocked together. Each lane and ingest sit
+behind a clock gate (``cbf_clock_gate`` on the kit's ICG cell). A gate's
+enable comes from a register and is forced on while its unit is in reset,
+because a synchronous reset needs clock edges to act.
+
+``core_rst_n`` is synchronous and active low. It is registered at the west
+edge and reaches the units through a three-stage tree. The flip-flops that
+drive ``ch_ready`` and ``rpt_valid`` are reset by the first stage and released
+only after every unit has left reset. The reset timing is in
+:ref:`reset-timing`. Only control registers are reset.
+
+Every flip-flop is a scan flip-flop (SDFH, which has only QN, so the chains
+invert). The flow swaps the flops after the floorplan and stitches 16 chains
+by location after the first global placement, each at most 1,200 flops long
+and each ending on a reset flop. ``scan_en`` is the test enable of every clock
+gate. The SRAMs are not scanned.
+
+Timing budget
+-------------
+
+The period is 900.9 ps. Setup uncertainty takes 27 ps and the 5% OCV derate
+on cells and nets about 40 ps of a full-length path, which leaves about
+830 ps of logic and wire for a register-to-register path. These rules hold in
+the RTL:
+
+- Each vectoring loop of the angle engine is a single-cycle path (shift by
+  the iteration index, add or subtract on 18-bit x and y as the sign of y
+  decides, accumulate the angle). It has no timing exception and is expected
+  to need SLVT on its adders.
+- The complex multipliers are pipelined over at least two stages.
+- A transfer that crosses more than about 250 um (the channel buffer read bus
+  to a far lane, a lane's results to the packer) has a register at its
+  midpoint.
+- Clock gate enables, reset fan-out and the 256-bit report output start at
+  registers placed near their loads.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Port
+     - Outside delay
+     - Inside the block
+   * - ``ch_*`` inputs
+     - 315 ps
+     - 559 ps less derate for the wire across the macro row to the input
+       registers
+   * - ``rpt_*`` outputs
+     - 405 ps
+     - 469 ps for clock-to-output and the wire to the south pins, so the
+       output registers sit next to the pins
+   * - ``core_*``, ``scan_*``
+     - 450 ps
+     - 424 ps
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle between the channel estimator on the north
+long edge and the MAC on the south long edge.
+
+.. list-table:: Outline derivation (first estimate)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Macro area (12 x 16.72 x 84 + 4 x 33.25 x 84 + 2 x 8.36 x 42)
+     - 28,728 um2
+   * - Standard-cell area, first estimate
+     - about 11,000 um2
+   * - Core area at 63% utilization
+     - about 63,000 um2
+   * - Core, 4:1
+     - about 502 x 126 um
+
+The 84 um tall macros stand in one row flush with the north core edge, which
+leaves a strip of about 42 um along the south edge for the logic. The floorplan
+script computes every coordinate from the measured areas and finds the macros
+and pins by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - North row, west part
+     - Channel buffer: six mirrored pairs (MY, R0) of 256x128 macros whose
+       pins face a shared channel of about 10 um, then the exponent macro
+   * - North row, east part
+     - Report buffer: two mirrored pairs of 256x256 macros with a 12 um pin
+       channel, then the delta macro
+   * - South strip, from the west
+     - Lane 0, lane 1, ingest (under the middle of the channel buffer),
+       lane 2, lane 3, SNR unit, packer and streamer (under the report
+       buffer)
+   * - West edge
+     - ``core_clk``, ``core_rst_n``, ``scan_*``, the reset registers and the
+       clock entry
+   * - North edge pins
+     - ``ch_*``, centred over the channel buffer
+   * - South edge pins
+     - ``rpt_*``, under the streamer, with the output registers next to them
+
+Macros take only R0 and MY, so their M4 pins stay on an east or west edge.
+Back-to-back macros without pins between them are spaced so that no row
+between them is too short for taps, or the gap gets a placement blockage.
+
+The power grid has M1 and M2 rails, a mesh of M8 (horizontal) and M9
+(vertical) straps whose M9 straps are the block's supply pins, via stacks
+between them, and macro grids that reach the macros' M4 supply pins. M9 pairs
+stand at most about 60 um apart, and one VDD and VSS pair is centred on each
+macro pin channel and each pocket beside a small macro, because the rails
+there are boxed in by macros and no other strap reaches them.
