@@ -1,0 +1,24 @@
+// Behavioural model of the ICGx1_ASAP7_75t_L clock gate
+
+module ICGx1_ASAP7_75t_L (
+    output GCLK,
+    input  ENA,
+    input  SE,
+    input  CLK
+);
+
+    reg enable_latch;
+
+    // Latch the enable while the clock is low
+    /* verilator lint_off LATCH */
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    /* verilator lint_on LATCH */
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
