@@ -82,12 +82,17 @@ each behind its wrapper.
    * - Wrapper
      - Behaviour
    * - ``cbf_sram_256x128``, ``cbf_sram_256x256``, ``cbf_sram_256x32``
-     - The request (``ce``, ``we``, ``addr``, ``wdata``) is registered next
-       to the macro, because the logic that drives it sits in the strip up
-       to about 250 um away. A read sampled at edge n gives ``rdata`` after
-       edge n+2, held until the next read completes. A write replaces the
-       whole word. ``rdata`` is loaded only after a read, because the kit
-       model drives unknown values on a cycle without ``ce``.
+     - The request (``ce``, ``we``, ``addr``, ``wdata``) goes straight to
+       the macro, and the read data are registered next to it. A read
+       sampled at edge n gives ``rdata`` after edge n+1, held until the next
+       read completes. A write replaces the whole word. ``rdata`` is loaded
+       only after a read, because the kit model drives unknown values on a
+       cycle without ``ce``.
+
+The request reaches the macro pins in the cycle it is formed. The choice
+between a lane read and an ingest write, and the normalization shift of the
+write data, therefore share the cycle with the wire to the macro, which can
+be up to about 250 um long.
 
 Dispatch
 ~~~~~~~~
@@ -136,15 +141,13 @@ Read pipeline
    * - a
      - The dispatcher's issue register takes the beat.
    * - a+1
-     - The wrapper registers the request next to the macro.
-   * - a+2
      - The macro is read.
-   * - a+3
+   * - a+2
      - The wrapper's output register takes the read data.
-   * - a+4
+   * - a+3
      - The bank mux result enters the bus register in the middle of the
        strip, which drives ``load_valid``, ``load_beat`` and ``load_data`` of
-       every lane. The lane samples the beat at edge a+5.
+       every lane. The lane samples the beat at edge a+4.
 
 With lanes 70 um apart, two west and two east of ingest, the longest hop from
 the bus register is about 140 um, so the bus needs no midpoint register. Each
@@ -253,7 +256,7 @@ The input queue, ``ch_ready`` and the configuration queue of ingest stay on
 the free-running clock, because the port and the dispatcher use them in any
 cycle. Each lane counts its tones from beat 0 to the output handshake on the
 free-running clock, and the dispatcher raises the lane's wake signal from
-the cycle it issues beat 0, four edges before the beat reaches the lane.
+the cycle it issues beat 0, three edges before the beat reaches the lane.
 
 Unit test
 ---------
@@ -329,31 +332,31 @@ figure).
    * - bandwidths
      - 2, 4, 5
      - 2,419
-     - 72,137
-     - 42, 4, 4
+     - 72,136
+     - 46, 4, 4
      - 5, 3, 3
      - 0
      - pass
    * - antennas
      - 4
      - 868
-     - 49,186
-     - 63
+     - 48,984
+     - 86
      - 232
      - 0
      - pass
    * - early
      - 4
      - 213
-     - 4,230
-     - 4
+     - 4,228
+     - 5
      - 4
      - 0
      - pass
    * - malformed
      - 4
      - 42
-     - 2,696
+     - 2,695
      - 0
      - 3
      - 0
@@ -361,15 +364,15 @@ figure).
    * - ring_full
      - 4, 2
      - 2,248
-     - 136,280 and 269,954
-     - 205, 75
+     - 135,725 and 268,837
+     - 195, 76
      - 1,024
-     - 35,919 and 78,003
+     - 35,742 and 77,654
      - pass
    * - long_gaps
      - 4
      - 181
-     - 353,296
+     - 353,295
      - 0
      - 3
      - 0
@@ -377,25 +380,25 @@ figure).
    * - queue_full
      - 4
      - 224
-     - 114,859
-     - 12
+     - 114,805
+     - 11
      - 68
      - 0
      - pass
    * - reset
      - 4, 5
      - 303
-     - 11,907 and 11,074
-     - 17, 18
+     - 11,929 and 11,061
+     - 22, 22
      - 48, 41
      - 0
      - pass
 
-In the same run a configuration waited for the queue for 97,858 cycles in
-queue_full, ingest was gated off for 349,544 of the 353,296 cycles of
+In the same run a configuration waited for the queue for 97,810 cycles in
+queue_full, ingest was gated off for 349,543 of the 353,295 cycles of
 long_gaps, and 92 slots were read there before their exponent word was
 complete. The lane run (94 tones through the math and angle stages, with the
-lane gate closed for 3,021 cycles) and the register slice run (90,144
+lane gate closed for 1,425 cycles) and the register slice run (90,144
 records) passed. With ``--corrupt`` the early case fails on the flipped tone.
 A copy of ingest that lets slot 4j start with up to 1,023 slots in use, so
 against the previous pass's unread exponents, fails ring_full at 2 and 4

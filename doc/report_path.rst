@@ -189,7 +189,7 @@ each report it:
 #. for MU codebooks, reads the sounding's SNR words one at a time, computes
    sixteen tones' deltas at once and writes them to the delta macro as two or
    four 32-bit words, reading the next SNR word while the deltas of this one
-   are written (5 cycles for each 16 tones with ``nc`` = 1, 6 with
+   are written (4 cycles for each 16 tones with ``nc`` = 1, 6 with
    ``nc`` = 2),
 #. releases the SNR area to the packer,
 #. streams the beats.
@@ -208,6 +208,11 @@ first word arrives. Each beat is built from the current chunk's bits at and
 above r, the previous chunk's bits below r and, in the shared beat, the last
 angle word. Beats past the end of the delta string carry zeros, and the last
 beat, padded with zeros, carries ``rpt_last``.
+
+Ring and delta reads go from the streamer's registers straight to the macro,
+through the packer's bank select for the ring. A read on ``read_valid`` in
+cycle k is sampled by the macro at the end of cycle k, and its word is in the
+wrapper's output register from cycle k + 2.
 
 Angle reads go out one a cycle. A read is issued only while fewer than four
 words are read and not yet captured, or in the cycle the oldest one is
@@ -423,7 +428,7 @@ held high.
      - 0.80 beat per cycle
      - max, seed 6
    * - Delta pass of the largest MU report
-     - 382 cycles
+     - 381 cycles
      - max, seed 6
 
 The lanes deliver one tone every 64 cycles (51 with five lanes), and the

@@ -158,18 +158,18 @@ module cbf_chanbuf #(
 
     // Read pipeline, aligned with the wrapper latency
 
-    reg [2:0]  stage_valid;
-    reg [1:0]  stage_beat  [0:2];
-    reg [1:0]  stage_group [0:2];
-    reg [1:0]  stage_byte  [0:2];
-    reg [2:0]  stage_lane  [0:2];
-    reg [21:0] stage_meta  [0:2];
+    reg [1:0]  stage_valid;
+    reg [1:0]  stage_beat  [0:1];
+    reg [1:0]  stage_group [0:1];
+    reg [1:0]  stage_byte  [0:1];
+    reg [2:0]  stage_lane  [0:1];
+    reg [21:0] stage_meta  [0:1];
 
     always @(posedge clk) begin
         if (rst) begin
-            stage_valid <= 3'd0;
+            stage_valid <= 2'd0;
         end else begin
-            stage_valid <= {stage_valid[1:0], issue_valid};
+            stage_valid <= {stage_valid[0], issue_valid};
         end
     end
 
@@ -179,21 +179,19 @@ module cbf_chanbuf #(
         stage_byte[0] <= issue_slot[1:0];
         stage_lane[0] <= issue_lane;
         stage_meta[0] <= issue_meta;
-        for (i = 1; i < 3; i = i + 1) begin
-            stage_beat[i] <= stage_beat[i-1];
-            stage_group[i] <= stage_group[i-1];
-            stage_byte[i] <= stage_byte[i-1];
-            stage_lane[i] <= stage_lane[i-1];
-            stage_meta[i] <= stage_meta[i-1];
-        end
+        stage_beat[1] <= stage_beat[0];
+        stage_group[1] <= stage_group[0];
+        stage_byte[1] <= stage_byte[0];
+        stage_lane[1] <= stage_lane[0];
+        stage_meta[1] <= stage_meta[0];
     end
 
     // Bank mux
-    wire [1:0] read_beat = stage_beat[2];
-    wire [1:0] read_group = stage_group[2];
+    wire [1:0] read_beat = stage_beat[1];
+    wire [1:0] read_group = stage_group[1];
     wire [3:0] read_macro = {read_group, 2'b00} - {2'b00, read_group} + {2'b00, read_beat};
-    wire [7:0] read_exponent = exponent_rdata[8*stage_byte[2]+:8];
-    wire [31:0] read_meta = {2'b00, stage_meta[2], read_exponent};
+    wire [7:0] read_exponent = exponent_rdata[8*stage_byte[1]+:8];
+    wire [31:0] read_meta = {2'b00, stage_meta[1], read_exponent};
 
     reg [127:0] bank_data;
 
@@ -210,7 +208,7 @@ module cbf_chanbuf #(
             load_valid <= {LANES{1'b0}};
         end else begin
             for (i = 0; i < LANES; i = i + 1) begin
-                load_valid[i] <= stage_valid[2] & (stage_lane[2] == i[2:0]);
+                load_valid[i] <= stage_valid[1] & (stage_lane[1] == i[2:0]);
             end
         end
     end
@@ -227,7 +225,6 @@ module cbf_chanbuf #(
             assign lane_wake[m] = (issue_valid & (issue_lane == LANE)) |
                                   (stage_valid[0] & (stage_lane[0] == LANE)) |
                                   (stage_valid[1] & (stage_lane[1] == LANE)) |
-                                  (stage_valid[2] & (stage_lane[2] == LANE)) |
                                   load_valid[m];
         end
     endgenerate

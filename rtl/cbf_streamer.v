@@ -126,7 +126,6 @@ module cbf_streamer (
 
     // Ring reads in flight, landed and captured
     reg          read_sent;
-    reg          read_arrived;
     reg  [2:0]   landed;
     reg  [2:0]   outstanding;
     reg  [9:0]   read_pointer;
@@ -146,9 +145,9 @@ module cbf_streamer (
     reg          delta_write;
     reg  [7:0]   delta_address;
     reg  [31:0]  delta_wdata;
-    reg  [11:0]  tag_slot;
-    reg  [3:0]   tag_valid;
-    reg  [3:0]   tag_zero;
+    reg  [8:0]   tag_slot;
+    reg  [2:0]   tag_valid;
+    reg  [2:0]   tag_zero;
     wire [31:0]  delta_rdata;
 
     // Chunk ready for the merge, already rotated by the delta start offset
@@ -179,7 +178,7 @@ module cbf_streamer (
 
     // Issue the next angle read while fewer than four are uncaptured. A read
     // may go in the cycle its bank's previous word is captured, because its
-    // data reaches the bank's output register three edges later.
+    // data reaches the bank's output register two edges later.
     wire capture_angle = capture & (state == STREAM);
     wire issue_angle = (state == STREAM) & (read_count != angle_words) & ((outstanding < 3'd4) | capture_angle);
 
@@ -194,7 +193,7 @@ module cbf_streamer (
     wire [5:0] next_chunk = chunk_issue ? chunk_index + 6'd1 : chunk_index;
     wire chunk_room = (chunks_pending == 2'd0) | ((chunks_pending == 2'd1) & (~fine_valid | chunk_move));
     wire chunk_start = (state == STREAM) & mu & (~chunk_issue | last_slot) & chunk_room & (next_chunk != delta_chunks);
-    wire chunk_word = tag_valid[3] & ~tag_zero[3];
+    wire chunk_word = tag_valid[2] & ~tag_zero[2];
 
     integer tone;
     reg signed [9:0] difference0;
@@ -242,7 +241,6 @@ module cbf_streamer (
             state <= IDLE;
             read_valid <= 1'b0;
             read_sent <= 1'b0;
-            read_arrived <= 1'b0;
             landed <= 3'd0;
             outstanding <= 3'd0;
             captured_valid <= 1'b0;
@@ -253,7 +251,7 @@ module cbf_streamer (
             chunks_pending <= 2'd0;
             chunk_full <= 1'b0;
             chunk_issue <= 1'b0;
-            tag_valid <= 4'd0;
+            tag_valid <= 3'd0;
             fine_valid <= 1'b0;
         end else begin
             read_valid <= 1'b0;
@@ -264,8 +262,7 @@ module cbf_streamer (
 
             // Track reads through the SRAM latency
             read_sent <= read_valid;
-            read_arrived <= read_sent;
-            landed <= landed + {2'd0, read_arrived} - {2'd0, capture};
+            landed <= landed + {2'd0, read_sent} - {2'd0, capture};
             outstanding <= outstanding + {2'd0, issue_angle} - {2'd0, capture_angle};
 
             if (capture) begin
@@ -347,8 +344,8 @@ module cbf_streamer (
             if (chunk_issue & ~chunk_zero) begin
                 delta_request <= 1'b1;
             end
-            tag_valid <= {tag_valid[2:0], chunk_issue};
-            if (tag_valid[3] & (tag_slot[11:9] == 3'd7)) begin
+            tag_valid <= {tag_valid[1:0], chunk_issue};
+            if (tag_valid[2] & (tag_slot[8:6] == 3'd7)) begin
                 chunk_full <= 1'b1;
             end else if (chunk_move) begin
                 chunk_full <= 1'b0;
@@ -407,7 +404,7 @@ module cbf_streamer (
     // Place each delta word at its slot plus the offset, rotated by the
     // offset within the slot, so the chunk is rotated as it fills
     wire [31:0]  word_rotated;
-    wire [2:0]   slot = tag_slot[11:9] + angle_end[7:5];
+    wire [2:0]   slot = tag_slot[8:6] + angle_end[7:5];
     reg  [31:0]  upper;
     reg  [255:0] placed;
     integer      index;
@@ -502,8 +499,8 @@ module cbf_streamer (
         if (chunk_issue) begin
             delta_address <= {chunk_index[4:0], chunk_slot};
         end
-        tag_slot <= {tag_slot[8:0], chunk_slot};
-        tag_zero <= {tag_zero[2:0], chunk_zero};
+        tag_slot <= {tag_slot[5:0], chunk_slot};
+        tag_zero <= {tag_zero[1:0], chunk_zero};
         if (state == SIZE) begin
             chunk <= 256'd0;
         end else if (chunk_move) begin

@@ -96,7 +96,7 @@ int main(int argc, char **argv) {
     int idle_pause = 0;
 
     while (received < tones.size() && cycle - last_progress < 100000) {
-        // Dispatch like the channel buffer: wake at issue, beats four edges later
+        // Dispatch like the channel buffer: wake at issue, beats three edges later
         bool start = false;
         if (issue_cycle < 0 && sent < tones.size() && top->load_ready && seen_busy) {
             if (idle_pause > 0) {
@@ -107,10 +107,10 @@ int main(int argc, char **argv) {
             }
         }
         int step = issue_cycle;
-        top->wake = step >= 0 && step <= 7;
-        top->load_valid = step >= 4 && step <= 7;
+        top->wake = step >= 0 && step <= 6;
+        top->load_valid = step >= 3 && step <= 6;
         if (top->load_valid) {
-            int beat = step - 4;
+            int beat = step - 3;
             top->load_beat = beat;
             for (int i = 0; i < 4; ++i) top->load_data[i] = tones[sent][4 * beat + i];
         }
@@ -127,9 +127,9 @@ int main(int argc, char **argv) {
 
         if (!top->load_ready) seen_busy = true;
         if (issue_cycle >= 0) {
-            if (issue_cycle == 4) seen_busy = false;
+            if (issue_cycle == 3) seen_busy = false;
             ++issue_cycle;
-            if (issue_cycle == 8) {
+            if (issue_cycle == 7) {
                 issue_cycle = -1;
                 ++sent;
                 last_progress = cycle;
