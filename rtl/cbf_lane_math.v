@@ -762,6 +762,7 @@ module cbf_lane_math (
     reg               write_col0;
     reg               write_col1;
     reg        [2:0]  write_row;
+    integer           row;
     reg signed [17:0] write_re;
     reg signed [17:0] write_im;
 
@@ -824,12 +825,15 @@ module cbf_lane_math (
         end
     end
 
+    // Write one entry of V, each row by a constant index
     always @(posedge clk) begin
-        if (write_col0) begin
-            v_data[72 * write_row +: 36] <= {entry_im, entry_re};
-        end
-        if (write_col1) begin
-            v_data[72 * write_row + 36 +: 36] <= {entry_im, entry_re};
+        for (row = 0; row < 8; row = row + 1) begin
+            if (write_col0 && write_row == row) begin
+                v_data[72 * row +: 36] <= {entry_im, entry_re};
+            end
+            if (write_col1 && write_row == row) begin
+                v_data[72 * row + 36 +: 36] <= {entry_im, entry_re};
+            end
         end
     end
 
