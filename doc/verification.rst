@@ -1,0 +1,418 @@
+Verification
+============
+
+The top-level testbench ``chebec_cbf_tb`` drives the channel port of one
+``chebec_cbf`` instance (``dut``) from vector files, takes the report port
+with a model of the MAC, and compares every report beat, ``rpt_data`` and
+``rpt_last``, with the reports of the reference model. It was written from
+:doc:`interface` and the specification, not from the RTL. Each run ends with
+the line ``BENCH PASS`` or ``BENCH FAIL``, and a mismatch also raises
+``$error``.
+
+Running the testbench
+---------------------
+
+You run every bench run, or a few of them by name, with::
+
+    tests/run_bench.sh
+    tests/run_bench.sh reset ring
+
+The script builds once with Verilator (``--binary --timing``) in
+``build/bench/sim``, runs each plusargs set from the repository root with
+``+period_ns=0.9009`` appended, prints a line for each run and a final
+``N passed, N failed`` line, and exits non-zero on any failure. The logs stay
+in ``build/bench/sim``.
+
+The vectors in ``tests/cases/bench_*.hex`` are written by the generator from
+the reference model. After a change to the model you regenerate them with::
+
+    python3 tests/gen_cases.py            # every run
+    python3 tests/gen_cases.py reset      # one run
+
+The generator exits non-zero when one of its own checks fails (see
+`Checks made by the generator`_), after it has written the files.
+
+The testbench takes these plusargs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Plusarg
+     - Effect
+   * - ``+test=NAME``
+     - Reads ``bench_NAME_in.hex`` and ``bench_NAME_out.hex``; required
+   * - ``+cases=DIR``
+     - Folder of the vector files, ``tests/cases`` by default
+   * - ``+period_ns=P``
+     - Clock period, 0.9009 ns by default
+   * - ``+seed=N``
+     - Seed of the stall patterns, instead of the run's own
+   * - ``+reset_edges=N``
+     - Length of the first reset, instead of the run's own
+
+``tests/run_bench.sh`` also gives every run except the workload
+``+verilator+rand+reset+2`` and a seed of its own, so the design starts from a
+random state (the build uses ``--x-initial unique``) and a register left out
+of the reset shows in an RTL run. These options are not part of the runs'
+plusargs, because sign-off chooses its own start states for the netlist runs.
+``BENCH_BUILD`` sets another build folder.
+
+Structure of the testbench
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Function
+   * - Channel driver
+     - Offers the stimulus beats in order. It inserts random gaps before
+       beats, withdraws an offered beat now and then where the run asks for
+       it, and drives random data while ``ch_valid`` is low. Stimulus
+       entries can also hold the port idle for a given number of cycles,
+       block the report port, and arm a reset.
+   * - MAC receiver (``cbf_mac_receiver``)
+     - Takes report beats when its ready pattern allows and collects them
+       into reports. Its reset input is a wire from ``core_rst_n``, and only
+       that reset clears a partly received report, as the interface
+       requires of the MAC. The testbench never clears it directly.
+   * - Checker
+     - Compares each complete report, beat by beat, with the next expected
+       report, and prints the first mismatching beat, both values and the
+       first differing report bit.
+   * - Reset control
+     - Applies the first reset and the armed mid-traffic resets, and checks
+       the port timing around each of them.
+   * - Watchdogs
+     - End the run with ``BENCH FAIL`` when it exceeds its cycle budget, or
+       when no beat moves on either port for the run's progress limit.
+
+A reset in mid traffic discards every sounding in flight. The expected
+reports are therefore split into segments, one for each stretch between
+resets. A report of a segment is accepted only while the receiver has not
+seen the reset that ends the segment. Reports that were not sent before the
+reset are skipped, so any leading part of a segment's reports may arrive, and
+every report of the last segment must arrive.
+
+The testbench also checks, in every run:
+
+* ``rpt_valid``, ``rpt_last`` and ``rpt_data`` hold while ``rpt_ready`` is
+  low,
+* no report beat arrives after the last expected report (2,000 cycles are
+  watched),
+* ``ch_ready`` is high at the end, with the block idle,
+* a report is never longer than 1,024 beats without ``rpt_last``.
+
+Reset checks
+------------
+
+Edge 0 is the first rising edge that samples ``core_rst_n`` low, and edge R
+the first that samples it high again (:ref:`reset-timing`). For every reset,
+the first one included, the testbench checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Edges
+     - Check
+   * - after 1 up to after R+3
+     - ``ch_ready`` is low
+   * - after 1 up to after R+4
+     - ``rpt_valid`` is low
+   * - after R+4
+     - ``ch_ready`` is high
+   * - R+5
+     - the next segment's first beat, offered throughout the reset, moves
+       exactly at this edge
+
+A beat taken at edge 0 or 1 is counted as lost and offered again. The reset
+is held low for exactly 5 edges, the specified minimum, in ``reset_min`` and
+in ``reset`` (6 edges for its back-to-back reset), and for 8 edges
+elsewhere.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 37 20 30
+
+   * - Run
+     - What it covers
+     - Answers
+     - How it checks
+   * - ``breadth_a``
+     - 14 soundings at 20 MHz, Ng 16: Nt 2 to 8, Nc 1 and 2, SU 4/2 and
+       MU 7/5; channel gaps (20%, up to 8 cycles) with withdrawn offers,
+       report stalls (30%, up to 6 cycles)
+     - breadth, stalls on both ports
+     - every beat against the model
+   * - ``breadth_b``
+     - The same 14 shapes with MU 9/7 and SU 6/4, so that each shape has a
+       SU and a MU codebook; rare long stalls (up to 40 and 60 cycles)
+     - breadth, stalls
+     - every beat against the model
+   * - ``bandwidth``
+     - 40, 80, 160 and 320 MHz with Ng 16, and 20, 40 and 160 MHz with
+       Ng 4, back to back, light stalls
+     - every bandwidth and grouping (80 MHz Ng 4 in ``workload``, 320 MHz
+       Ng 4 in ``ring``)
+     - every beat against the model
+   * - ``malformed``
+     - Channel beats before any configuration and after a sounding's end;
+       configurations with Nt 0, 1, 9 and 15, Nc 0 and 3, bandwidth codes 5
+       to 7, each followed by channel beats; configurations that close a
+       sounding with 26 complete tones and a waiting chain-0 beat, with one
+       tone, with no tone, and with only a chain-0 beat; an invalid
+       configuration that closes a sounding; reserved bits set in a valid
+       configuration; a normal sounding at the end
+     - malformed sequences of :doc:`interface`
+     - every beat against the model; the generator checks the number of
+       reports against the interface's rules
+   * - ``reset``
+     - Reset with a report half received and a sounding arriving; reset
+       with a sounding half received; a reset whose edge 0 is edge R+6 of
+       the previous one, right after the first beat has moved; 5, 5 and 6
+       edges
+     - R4, second review case 2
+     - reset checks above; the reset is taken only when the report or the
+       sounding is in flight, else the run fails; later reports against the
+       model
+   * - ``reset_min``
+     - First reset of exactly 5 edges, from a random state in
+       ``tests/run_bench.sh`` and in sign-off's netlist runs, then three
+       soundings
+     - R3
+     - reset checks; every beat against the model
+   * - ``gaps``
+     - Two soundings (8x2 MU 9/7 at 20 MHz, 5x2 SU 6/4 at 40 MHz) with
+       channel-port gaps of 250 to 290 cycles before, inside and after the
+       first 12 kept tones, and exponents that change from tone to tone
+     - R1 (gaps longer than 240 cycles inside an exponent word)
+     - every beat against the model
+   * - ``ring``
+     - Nine soundings (17, 997, 62, 17, 17, 62, 17, 122 and 122 kept tones)
+       whose boundaries fall inside exponent words; the report port is
+       blocked for the first 30,000 cycles and then ready one cycle in 40, so
+       the channel buffer fills and wraps; exponents change from tone to
+       tone; the 1,130 report beats also wrap the report ring
+     - R1 (ring full, boundaries inside a word), 320 MHz Ng 4
+     - every beat against the model; the log gives the cycles for which the
+       channel port held a beat off
+   * - ``directed``
+     - Nt 2 tones with phi at +0.006 rad and 2 pi - 0.006 rad, psi at
+       27.07 degrees, pi/2 and 0; Nt 3 tones with psi(2,1) = 0; tones with
+       equal magnitudes at Nt 3 and 8, rank one and two, Nc 1 and 2; every
+       codebook
+     - R5, R2
+     - every beat against the model; the generator checks the model's
+       indices against hand-worked codewords
+   * - ``degenerate``
+     - Zero tones (also with data on antennas at or above Nt), rank-one
+       tones, one chain zero, full-scale and one-LSB tones, soundings of
+       zero tones only; Nt 3 Nc 2 with chain 0 = [0, 0, 1] and chain 1 =
+       [a, 0, 0] for a = 0.5 and 0.5j, also with a column-1 entry below the
+       degenerate threshold; Nt 4 MU 9/7 with stream 1 on antenna 3 and
+       stream 2 on antenna 1; noise 0 and 4095, so that SNR codes clamp at
+       both ends
+     - degenerate channels, second review cases 1 and 3
+     - every beat against the model; the generator rebuilds V from the
+       model's angles and checks the zero tones' indices and averages
+   * - ``workload``
+     - Three back-to-back 8x2 MU 9/7 soundings at 80 MHz, Ng 4 (250 kept
+       tones each), both ports always ready
+     - the sustained rate, R2 and the schedule risk
+     - every beat against the model; prints ``FIGURE cycles_per_tone`` (the
+       larger interval between consecutive last beats, divided by 250) and
+       ``FIGURE lanes``
+
+Checks made by the generator
+----------------------------
+
+The generator checks the model's reports against facts of the interface that
+do not depend on the model's arithmetic:
+
+* the number of reports of each segment against the rules for malformed and
+  early-closed soundings,
+* the length of every report (16 header bits, the angle bits of each kept
+  tone, and 4 delta bits for each stream and tone with a MU codebook),
+* the configuration encoding of the model against the bit layout of the
+  configuration beat,
+* the angle indices of directed tones against the codewords below, worked
+  out by hand from the quantization rule (phi index floor(phi / (2 pi /
+  2^b)) mod 2^b, psi index floor(psi / (pi / 2^(b+1))) saturated to
+  2^b - 1),
+* for the zero tones, psi indices of 0 and phi indices of 0 or 2^b - 1, and
+  averages of -128 (0x80) in the header of a sounding of zero tones,
+* for the second review's cases 1 and 3, that V rebuilt from the model's
+  indices has column 1 on antenna 3 and column 2 on antenna 1, within the
+  cosine of half a psi step summed over the tone's psi angles.
+
+.. list-table:: Hand-worked indices (SU 4/2, SU 6/4, MU 7/5, MU 9/7)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Angle
+     - Index
+   * - phi = +0.006 rad
+     - 0, 0, 0, 0
+   * - phi = 2 pi - 0.006 rad
+     - 15, 63, 127, 511
+   * - psi = 38.5 pi / 256 (27.07 degrees)
+     - 1, 4, 9, 38
+   * - psi = pi / 2 (saturated)
+     - 3, 15, 31, 127
+   * - psi = 0
+     - 0, 0, 0, 0
+   * - phi = 2 pi x 100.5 / 512
+     - 3, 12, 25, 100
+   * - phi = 2 pi x 300.5 / 512
+     - 9, 37, 75, 300
+   * - phi = 2 pi x 37.5 / 512
+     - 1, 4, 9, 37
+   * - psi(3,1), equal magnitudes (35.26 degrees)
+     - 1, 6, 12, 50
+   * - psi(4,1) to psi(8,1), equal magnitudes
+     - 1, 5, 10, 42 / 1, 4, 9, 37 / 1, 4, 8, 34 / 0, 3, 7, 31 / 0, 3, 7, 29
+
+Vector files
+------------
+
+Each file starts with comment lines that name the generator. Every other line
+is one entry in hexadecimal, 200 bits in the stimulus file and 264 bits in the
+expectation file, with the entry code in the top four bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Entry
+     - Fields
+   * - 8
+     - settings
+     - stimulus only, first entry: gap percentage (7:0) and length (23:8),
+       stall percentage (31:24) and length (47:32), first reset edges
+       (55:48), workload (56), withdrawal (57), cycle budget (95:64),
+       workload tones (127:96), progress limit (159:128), ready period
+       (175:160), seed (191:176)
+   * - 1
+     - beat
+     - stimulus: ``ch_type`` (192) and ``ch_data`` (191:0); expectation:
+       ``rpt_last`` (256) and ``rpt_data`` (255:0)
+   * - 2
+     - idle
+     - cycles with ``ch_valid`` low (31:0)
+   * - 3
+     - reset
+     - arms a reset: received report beats of the segment (31:0), low edges
+       (47:32), delay (79:48), a report must be in flight (80), the channel
+       driver must be inside a sounding (81), channel beats of the segment
+       (127:96)
+   * - 4
+     - segment
+     - the stimulus and the reports after a reset
+   * - 5
+     - wait
+     - holds the channel port until this many reports of the segment have
+       arrived (31:0)
+   * - 6
+     - block
+     - holds ``rpt_ready`` low for a number of cycles (31:0)
+   * - 15
+     - end
+     - end of the file
+
+Results
+-------
+
+``tests/run_bench.sh`` on the RTL with 2 lanes (``CBF_LANES`` in
+``cbf_config.vh``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 18 50
+
+   * - Run
+     - Result
+     - Cycles
+     - Notes
+   * - ``breadth_a``
+     - pass
+     - 29,400
+     -
+   * - ``breadth_b``
+     - pass
+     - 29,300
+     -
+   * - ``bandwidth``
+     - pass
+     - 133,100
+     -
+   * - ``malformed``
+     - pass
+     - 13,500
+     -
+   * - ``reset``
+     - pass
+     - 11,500
+     - first reset taken with 3 beats of a report received, inside the third sounding
+   * - ``reset_min``
+     - pass
+     - 8,300
+     -
+   * - ``gaps``
+     - pass
+     - 14,200
+     -
+   * - ``ring``
+     - pass
+     - 191,800
+     - channel port held a beat off for 136,900 cycles, 104,000 at a stretch
+   * - ``directed``
+     - pass
+     - 25,400
+     -
+   * - ``degenerate``
+     - pass
+     - 29,300
+     -
+   * - ``workload``
+     - pass
+     - 87,100
+     - 112.50 cycles per tone, 225.0 per lane (at most 256)
+
+The eleven runs take about 3 s of simulation together.
+
+The testbench was seen to fail on bad input: with one bit flipped in an
+expected beat of ``directed`` it reports that beat and ends with
+``BENCH FAIL``, and against a stand-in design that raises ``ch_ready`` one
+edge early after reset every run fails at the first reset.
+
+Limits
+------
+
+* The expected reports come from the reference model. A misreading of the
+  specification that the model and the RTL share is seen only where the
+  generator's own checks reach: report counts and lengths, the directed
+  angle indices, the zero tones and the rebuilt columns of the review cases.
+* The interface does not say whether an invalid configuration closes an open
+  sounding. The generator expects that it does, so the sounding is reported
+  with its complete tones, as the model does.
+* That the channel buffer is full at the sounding boundaries of ``ring`` is
+  inferred from the channel port being held off for long stretches, not
+  observed inside the design.
+* The reset moments are set by counts of received beats, so the state of the
+  pipeline at a reset follows the design's timing. The run fails when the
+  intended state (a report in flight, a sounding being received) is not
+  reached.
+* Verilator is two-state. Unknown values after reset are the subject of the
+  four-state reset simulation, not of this testbench.
+* Scan shift is not exercised (``scan_en`` is held low), and only the lane
+  count of ``cbf_config.vh`` is run.
+* The results above are from Verilator on the RTL. ``reset_min`` and
+  ``breadth_a`` also pass in Icarus Verilog. No netlist has been simulated
+  with this testbench yet.
