@@ -127,8 +127,9 @@ listed must be zero and are ignored.
        unsigned
 
 A configuration with ``nt``, ``nc`` or ``bw`` out of range is discarded,
-together with every channel beat up to the next valid configuration. The
-sounding is then not reported.
+together with every channel beat up to the next valid configuration, and gives
+no report. Like any configuration beat, it first closes a sounding that is
+still open.
 
 Channel beats and the tone grid
 -------------------------------
@@ -217,6 +218,75 @@ Reset
 
 ``core_rst_n`` is sampled by a register at the west edge and reaches the units
 through a pipelined tree of reset registers. It must be held low for at least
-the number of cycles given in :ref:`reset-timing`. A reset discards every
-sounding in flight, clears the rings and the configuration queue, and ends a
-report that is being sent without ``rpt_last``.
+5 cycles. The cycle at which each port stops and resumes taking transfers is
+given in :ref:`reset-timing`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 0
+     - First rising edge that samples ``core_rst_n`` low
+   * - 1
+     - ``ch_ready`` and ``rpt_valid`` are low after this edge and stay low
+       while the block is in reset
+   * - R
+     - First rising edge that samples ``core_rst_n`` high again
+   * - R+3
+     - First functional edge of the units
+   * - R+4
+     - ``ch_ready`` is high after this edge, so a beat offered then moves at
+       edge R+5
+
+A reset discards every sounding in flight and clears the rings and the
+configuration queue. A report that is being sent ends without ``rpt_last``,
+and nothing on the report port marks the cut. The MAC must therefore discard
+its partly received report whenever this block is reset: connect the reset of
+the MAC's report receiver, or a clear of its partial report, to the same
+``core_rst_n``. Without that connection the MAC would join the cut report to
+the next one. The first report after a reset starts a new report at the MAC.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one memory,
+queue or port. Each outcome is fixed, and the report never depends on which
+request arrived first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - A lane read and an ingest write on one channel buffer macro in one
+       cycle
+     - The read wins. Ingest holds the write for one cycle, and ``ch_ready``
+       may be low for that cycle.
+   * - An ingest write of an exponent word whose other slots are not yet read
+     - Cannot happen. Ingest starts slot 4j only after all four slots of the
+       previous pass at address j have been read, and it writes the whole word
+       from a register that holds the exponents of the current pass.
+   * - Channel buffer full (1,024 slots written and not read)
+     - ``ch_ready`` stays low until a lane frees a word of four slots. No beat
+       is dropped.
+   * - Configuration queue full (four soundings in flight)
+     - A configuration beat waits with ``ch_ready`` low until the oldest report
+       has been sent.
+   * - A streamer read and a packer write on one report buffer macro in one
+       cycle
+     - The read wins, and the packer keeps the word in its one-word write
+       buffer for the next free cycle.
+   * - Report buffer full
+     - The packer stops taking lane results, the lanes stall, and in turn the
+       channel buffer fills. No word is dropped.
+   * - A configuration before the previous sounding's last beat
+     - The previous sounding is closed with the grouped tones that were
+       complete, and the new sounding starts.
+   * - A channel beat before any valid configuration, or after a sounding has
+       ended
+     - The beat is taken and dropped.
+   * - ``core_rst_n`` in the middle of a transfer on either port
+     - See `Reset`_. A beat is never taken while the block is in reset.

@@ -80,9 +80,10 @@ sends the report.
    * - ``cbf_lane`` (x ``LANES``)
      - Math stage and angle stage, an output queue and the lane's clock gate
    * - ``cbf_lane_math``
-     - Householder QR of H^H on a pipelined complex multiply-accumulate,
-       CORDIC-based complex Jacobi step for the 2x2 SVD, V = Q U and the
-       phase normalization of V's last row
+     - The exact 2x2 Gram matrix of the tone on a pipelined complex
+       multiply-accumulate, a CORDIC-based complex Jacobi step that
+       diagonalizes it, V = H^H W, and the phase normalization of V's last
+       row (see the note below)
    * - ``cbf_angle_engine``
      - A phi and a psi vectoring loop with their followers, gain correction
        and the codebook quantizers
@@ -98,7 +99,23 @@ sends the report.
      - The only places where kit macros and ICG cells are instantiated
 
 The lane count ``LANES`` is the size parameter. It is set in
-``rtl/cbf_config.vh`` and is accepted from 2 to 5.
+``rtl/cbf_config.vh`` and is accepted from 2 to 5. It is 2, because the
+trial synthesis gave 86,856 cells at two lanes and 114,895 at three
+(``runs/trial_synthesis.rst``), and two lanes come nearest the planned
+80,000 cells. Each lane still meets the rate of one 8x2 tone per 256 cycles,
+so the block delivers one tone every 128 cycles.
+
+.. note::
+
+   The specification names a Householder QR of H^H followed by a Jacobi step
+   on the 2x2 triangular factor R. The math stage instead accumulates the
+   Gram matrix G = H H^H exactly (it fits 28 bits) and applies the Jacobi
+   step to G. Because R^H R = G, both give the same V and singular values,
+   and the exact integer G loses nothing that the QR would keep. The change
+   removes the square roots, reciprocals and reflector passes that made the
+   planned schedule count 225 to 290 cycles, and the stage now takes 217
+   cycles. It is a departure from the wording of the specification, listed
+   in :doc:`design_review` as item A1, and stands until it is accepted.
 
 Memories
 --------
