@@ -4,7 +4,7 @@ Math stage
 The math stage (``cbf_lane_math``, instance ``u_math`` of each lane) turns one
 normalized tone into the beamforming matrix V and the two squared singular
 values that the angle engine and the SNR unit need. It takes the tone from the
-channel buffer in four load beats, runs a fixed schedule of 213 steps and
+channel buffer in four load beats, runs a fixed schedule of 223 steps and
 hands the result to the angle engine, which keeps its own copy. The stage then
 takes the next tone while the angle engine works on the previous one, so a
 lane holds two tones.
@@ -21,9 +21,18 @@ integer at these widths, the QR adds no accuracy. Leaving it out saves the
 square roots, reciprocals and reflector passes that made the schedules
 counted in the design review 225 to 290 cycles long.
 
+lambda1 comes from the Jacobi step, (t + rho) / 2. lambda2 is not taken as
+(t - rho) / 2, because rho carries a relative error of about 2^-16 and the
+difference then loses every significant bit on a strong, nearly rank-one
+tone. It is instead the Rayleigh quotient of column 1, the energy of
+A u over the squared norm of u for column 1's coefficients u. Its error is of
+order eps^2 lambda1 for a direction error eps of u, plus the rounding of the
+energy.
+
 The datapath has one pipelined complex multiply-accumulate (MAC), one
-iterative circular CORDIC, a two-lane rounding shifter and a sequencer that
-counts schedule steps. Nothing in the schedule depends on the data or on Nt.
+iterative circular CORDIC, a two-lane rounding shifter, a squarer, a
+one-bit-per-step divider and a sequencer that counts schedule steps.
+Nothing in the schedule depends on the data or on Nt.
 
 Ports
 -----
@@ -85,20 +94,23 @@ Beat 0 makes the stage busy, and ``load_ready`` falls at the next edge. After
 beat 3 the tone starts as soon as the output is free: at once when
 ``v_valid`` is low, otherwise in the cycle of the hand-off. Step 0 is the
 cycle after the start. With beats on consecutive cycles and a free output,
-``v_valid`` rises 217 cycles after beat 0 at every Nt and Nc.
+``v_valid`` rises 227 cycles after beat 0 at every Nt and Nc.
 
-The tone register is read for the last time at step 206, so ``load_ready``
-rises at step 207 and the next tone loads while the current one finishes.
-When the next tone is loaded by then and ``v_ready`` is high, tones start 214
+The tone register is read for the last time at step 204, so ``load_ready``
+rises at step 205 and the next tone loads while the current one finishes.
+When the next tone is loaded by then and ``v_ready`` is high, tones start 224
 cycles apart. In a lane the angle engine takes 225 cycles per tone, so the
 math stage finishes first and its loaded tone waits for the hand-off. The
 lane's rate is then set by the angle engine, as long as the channel buffer
-delivers a tone within 225 - 214 = 11 cycles of ``load_ready``.
+delivers the next tone's four beats within 225 - 205 = 20 cycles of
+``load_ready``.
 
 Fixed-point algorithm
 ---------------------
 
-Only ``rs`` rounds. ``rs(x, s)`` shifts a signed integer right by ``s`` with
+Every quantization rounds half up. Apart from the quotient q of step 15 and
+the shift E >> 14 of step 16 (the 2^13 in E is its half), only ``rs``
+rounds. ``rs(x, s)`` shifts a signed integer right by ``s`` with
 round-half-up, ``floor((x + 2^(s-1)) / 2^s)``, and shifts left by ``-s`` when
 ``s`` is zero or negative. A complex operand is shifted part by part by the
 same amount. ``len(x)`` is the bit length of a non-negative integer (0 for 0).
@@ -141,11 +153,10 @@ forced to 0. The last row is r = (nt - 1) mod 8.
        dn < 0; outputs K rho and 2 theta
      - 2 theta in [0, pi], pi = 2^17
    * - 6
-     - rho = rs(K rho x 39797, 16 - sj);
-       lambda1 = (t + rho + 1) >> 1; lambda2 = (max(t - rho, 0) + 1) >> 1
-     - lambda up to 2^27, saturation at 2^32 - 1 never reached
+     - rho = rs(K rho x 39797, 16 - sj); lambda1 = (t + rho + 1) >> 1
+     - lambda1 up to 2^27, saturation at 2^32 - 1 never reached
    * - 7
-     - CORDIC rotation of (39797, 0) by theta = (2 theta) >> 1, outputs
+     - CORDIC rotation of (39797, 0) by theta = (2 theta + 1) >> 1, outputs
        c = 2^16 cos(theta), s = 2^16 sin(theta)
      - 18 bits signed
    * - 8
@@ -173,6 +184,26 @@ forced to 0. The last row is r = (nt - 1) mod 8.
      - V(k,c) = rs(x(k), len(M) - 13); the imaginary part of the phase row
        is set to 0
      - mag(V) in [2^12, 2^13] for the largest entry
+   * - 14
+     - Column 1 only: E = 2^13 + sum of Re^2 + Im^2 of rs(x(k), len(M1) - 13)
+       over the eight rows, taken before any degenerate or rank-one rule
+       replaces the column
+     - Exact, E below 2^31
+   * - 15
+     - N = \|u'0\|^2 + \|u'1\|^2 of column 1's coefficients u';
+       n = len(N); D = rs(N, n - 15); q = (2^31 + D) div (2 D), which is
+       2^30 / D rounded half up
+     - N exact, 31 to 35 bits; D in [2^14, 2^15]; q in [2^15, 2^16]
+   * - 16
+     - lambda2 = min(rs((E >> 14) q, n + 1 - 2 (len(M1) - 13)), lambda1)
+     - E >> 14 up to 17 bits; the shift is -4 to 62
+
+Step 16 divides the energy of column 1 by the squared norm of its
+coefficients: E >> 14 is the energy at output scale divided by 2^14, and
+q / 2^30 is the reciprocal of N at 2^(n - 15). The minimum with lambda1 only
+acts when the two singular values are equal or nearly so, where the rounding
+of E can lift lambda2 above lambda1 by a few parts in 10^4. A zero tone has
+lambda1 = 0, so it gets lambda2 = 0 from the same minimum.
 
 Step 13 leaves every column with its largest part between 2^12 and 2^13, so
 every entry is below 2^14 (0.5) in real and imaginary part and the column
@@ -210,14 +241,18 @@ of the unit test.
      - The Jacobi rotation uses (mu, gu) = (2^14, 2^14), so W is the plain
        rotation by theta (0 or pi / 2).
    * - Degenerate column 0
-     - Let M0' be the largest mag(x(k)) of column 0 over rows 0 to r - 1 in
-       pass 1. If len(M0') + 8 <= len(M0), every part of those rows is below
-       2^5 at output scale before rounding (a negative part by its ones'
-       complement magnitude), which covers every case in which they all
-       round to below 2^5. They are written as zero, and column 1
-       takes its phase from -V(0,1): p is taken from row 0 and ph is negated,
-       so V(0,1) is real and not positive. In 1-based terms this is column 1
-       and v(1,2).
+     - The test weighs the energy of column 0's rows 0 to r - 1 against
+       (2^5)^2 at output scale, with each row counted as 4^len(mag(x(k)))
+       from pass 1. Let Lu be the largest of those lengths, n1 the number of
+       nonzero upper rows of length Lu and n2 the number of length Lu - 1,
+       and a = len(M0) - 8 - Lu. The rule fires when a >= 2, when a = 1 and
+       4 n1 + n2 <= 16, or when a = 0 and 4 n1 + n2 <= 4. Rows of length
+       Lu - 2 or less are not counted. Whenever it fires, every part of the
+       upper rows is below 2^5 at output scale before rounding, and their
+       energy is below 3 x (2^5)^2. The upper rows are then written as zero, and
+       column 1 takes its phase from -V(0,1): p is taken from row 0 and ph
+       is negated, so V(0,1) is real and not positive. In 1-based terms this
+       is column 1 and v(1,2).
    * - Rank one
      - If len(M1) + 12 <= len(M0), column 1 is noise. It is replaced by a
        vector orthogonal to column 0. With b(k) = max(\|Re V(k,0)\|,
@@ -228,6 +263,10 @@ of the unit test.
        rows are zero, column 1 is -4096 e0.
    * - nc = 1
      - Column 1 is written as zero. lambda2 is still computed.
+   * - Rank one and lambda2
+     - lambda2 is taken from the rows of A u for column 1, also when the
+       rank-one rule replaces the column, so it stays the Rayleigh quotient
+       of the computed direction.
 
 Schedule
 --------
@@ -285,12 +324,12 @@ and low six-bit halves.
      - dn, mn
    * - 68 to 76
      - MAC, shifter
-     - K rho x 1/K, rho, lambda1 and lambda2
+     - theta, K rho x 1/K, rho and lambda1
      - CORDIC
    * - 69 to 86
      - CORDIC
      - Rotation by theta
-     - 2 theta
+     - theta
    * - 87 to 95
      - MAC, shifter
      - w0 and w1
@@ -305,7 +344,7 @@ and low six-bit halves.
      - ph
    * - 116 to 131
      - MAC
-     - Pass 1 of column 0, row maxima at 123 to 137
+     - Pass 1 of column 0, row maxima and upper-row counts at 123 to 137
      - u'
    * - 132 to 147
      - MAC
@@ -315,6 +354,10 @@ and low six-bit halves.
      - MAC, shifter
      - p and ph of column 1 (row 0 when column 0 is degenerate)
      - degenerate test
+   * - 153 to 161
+     - MAC, shifter
+     - Rank-one row pair: \|v\|^2 kept at 159, -a v at 161
+     - V(k,0)
    * - 157 to 169
      - MAC, shifter
      - u conj(ph) of column 1, twice
@@ -323,27 +366,46 @@ and low six-bit halves.
      - MAC
      - Pass 1 of column 1, row maxima at 176 to 190
      - u'
-   * - 191 to 206
+   * - 185 to 188, 193 to 196
+     - MAC, shifter
+     - N = \|u'\|^2 of column 1, kept at 193, normalized to D at 196
+     - u'
+   * - 189 to 204
      - MAC
-     - Pass 2 of column 1 (or the rank-one row pair), V(k,1) written at
-       198 to 212
-     - rank-one test
-   * - 207 to 212
+     - Pass 2 of column 1, V(k,1) (or the rank-one row pair) written at
+       196 to 210
+     - row maxima
+   * - 197 to 213
+     - divider
+     - q = 2^30 / D, rounded half up
+     - D
+   * - 196 to 214
+     - squarer
+     - Energy E of column 1, two parts per row
+     - V(k,1)
+   * - 205 to 222
      - load
      - ``load_ready`` high, the next tone may load
      - last read of the tone
-   * - 213
+   * - 215 to 222
+     - MAC, shifter
+     - (E >> 14) q, lambda2 at 221, the minimum with lambda1 at 222
+     - E, q
+   * - 223
      - control
      - ``v_valid`` rises, the next tone may start
      - last write
 
-The MAC takes 108 issues in the 213 steps and the CORDIC is busy in 54. The chain of
-three CORDIC operations (steps 23 to 86) is the longest serial part, and the
-two column passes fill the rest. The reference model holds the same table
+The MAC takes 119 issues in the 223 steps and the CORDIC is busy in 54. The
+chain of three CORDIC operations (steps 23 to 86) is the longest serial part
+at the start, and the column passes, the energy and the final product fill
+the rest. Column 1's second pass follows its first directly, because the
+rank-one row pair is formed earlier from column 0 and the pass no longer
+waits for the rank-one test. The reference model holds the same table
 (``SCHEDULE`` in the model, whose step names match the sequencer's
-constants). It counts 217 cycles from beat 0 to ``v_valid``
-(``cycles_per_tone``) and 214 cycles between tone starts (``tone_interval``),
-both within the 240-cycle budget.
+constants). It counts 227 cycles from beat 0 to ``v_valid``
+(``cycles_per_tone``) and 224 cycles between tone starts (``tone_interval``),
+which is within the angle engine's 225.
 
 Units
 -----
@@ -369,6 +431,14 @@ Units
        32-bit (real lane) or 18-bit (imaginary lane) output
    * - ``cbf_bit_length``
      - Bit length of an unsigned value
+   * - Squarer (in ``cbf_lane_math``)
+     - One 15-bit signed square per step in two halves (15 x 7 and 15 x 8),
+       registered before they are joined, then a 31-bit accumulator. It
+       takes the real part of a written row of column 1, then its imaginary
+       part.
+   * - Divider (in ``cbf_lane_math``)
+     - Restoring division of 2^31 + D by 2 D, one quotient bit per step over
+       17 steps, with the bits of D shifted in as the dividend's low part
 
 The sequencer keeps a second counter one step ahead of the step counter. The
 MAC operand selects, the tone entry indices and the shift amounts are decoded
@@ -378,51 +448,55 @@ flip-flop.
 Size and timing
 ---------------
 
-A standalone trial synthesis of the stage alone, flat and without scan, onto
-the kit's LVT cells at the slow corner gives the figures below. They are
-estimates: the project's own synthesis, placement and buffering will change
-them.
+Two trial syntheses of the stage alone give the figures below. The first is
+the project's synthesis, flat, without scan, onto the kit's LVT cells at the
+slow corner with a 900.9 ps clock and 27 ps of setup uncertainty. The second
+is a generic Yosys run (``synth -flatten``) that counts technology-free
+cells. Both are estimates: the project's own flow, placement and buffering
+will change them. The columns compare the stage before and after the
+lambda2, degenerate-rule and theta changes described above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 46 27 27
 
-   * - Part
-     - Cells
-     - Note
-   * - Whole stage, flat
-     - 16,879
-     - 2,037 um^2, 2,266 flip-flops
-   * - Whole stage, kept hierarchical
-     - 16,996
-     - the sum of the rows below
-   * - ``cbf_complex_mac``
-     - 6,366
-     - four 18 x 12 multipliers in halves, 36-bit accumulator
-   * - ``cbf_cordic``
-     - 1,106
-     -
-   * - ``cbf_round_shift`` (two lanes)
-     - 918
-     -
-   * - Sequencer, registers and operand selection
-     - 8,331
-     - includes the 384-bit tone and 576-bit output registers
-   * - ``cbf_bit_length`` (six)
-     - 275
-     -
+   * - Figure
+     - Before
+     - After
+   * - Cells, project synthesis
+     - 13,336
+     - 14,241
+   * - Flip-flops
+     - 2,238
+     - 2,525
+   * - Area, um^2
+     - 1,783.5
+     - 1,960.3
+   * - Slack by the synthesis estimate of the layout
+     - +14 ps, MAC first multiplier stage
+     - -56 ps, MAC second multiplier stage and shifter to ``p_im``
+   * - Same, synthesis at high effort
+     - not run
+     - 0 ps (13,874 cells)
+   * - Cells, generic Yosys synthesis
+     - 16,785
+     - 19,013
 
-This is well above the 8,000 to 10,000 cells planned for one math stage. The
-tone and output registers alone hold 960 flip-flops with load enables, about
-2,900 cells, and the four multipliers with their pipeline registers take
-most of the MAC.
+The squarer, its accumulator, the divider, the row-pair registers and the
+wider operand selects add about 900 cells and 290 flip-flops. None of them is
+on a critical path. A static timing run on the synthesized netlist, without
+wires, gives the new registers a worst slack of +79 ps (the squarer's first
+stage, 15 x 8 bits), against +11 ps for the MAC in the same netlist. The
+paths that miss in the estimate above are unchanged logic, and their slack
+moves by tens of picoseconds from one synthesis run to the next. The CORDIC's
+rotation starts from a registered theta, so the rounding adder stays out of
+its angle path.
 
-After buffering and sizing without placement, at a 900.9 ps period with
-27 ps of uncertainty, the register-to-register paths show a worst slack of
--75 ps on 10 endpoints (total -0.24 ns): the CORDIC's angle register and the
-first multiplier stage. The load enables of the tone register, which fan out
-to 256 flip-flops from ``load_valid``, got no buffers in that run and showed
--825 ps. They are left to the buffering of the project's flow.
+The stage remains well above the 8,000 to 10,000 cells planned for one math
+stage. The tone and output registers alone hold 960 flip-flops with load
+enables, and the four multipliers with their pipeline registers take most of
+the MAC. The load enables of the tone register fan out to 256 flip-flops
+from ``load_valid`` and are left to the buffering of the project's flow.
 
 Verification
 ------------
@@ -440,20 +514,21 @@ and ``tests/cases/unit_math_special.hex``.
 
    * - Check
      - Result of the run of ``tests/unit/math/run.py``
-   * - Directed tones (degenerate cases, input extremes)
-     - 17 of 17 bit-exact
+   * - Directed tones (degenerate cases, input extremes, a strong nearly
+       rank-one tone, small upper rows with a large energy)
+     - 19 of 19 bit-exact
    * - Random tones, beats back to back, ``v_ready`` high
-     - 600 of 600 bit-exact; 217 cycles from beat 0 to ``v_valid`` for a
-       tone that found the stage idle, 213.99 cycles between beat 0s on
+     - 600 of 600 bit-exact; 227 cycles from beat 0 to ``v_valid`` for a
+       tone that found the stage idle, 223.97 cycles between beat 0s on
        average
    * - Random tones, random beat gaps and ``v_ready`` stalls
      - 600 of 600 bit-exact
    * - Random tones on the degenerate paths (rank one, zero last rows,
        sparse tones, column 0 on the last antenna)
-     - 300 of 300 bit-exact; 84 take the rank-one rule, 65 the degenerate
+     - 300 of 300 bit-exact; 102 take the rank-one rule, 52 the degenerate
        column rule, 78 have g01 = 0 and 3 are zero tones
    * - Output guarantees of every expected result in the three case files
-     - No fault in 917 tones
+     - No fault in 919 tones
    * - Further random tones from another seed
      - 2,000 of 2,000 bit-exact
    * - One expected digit changed
@@ -462,6 +537,11 @@ and ``tests/cases/unit_math_special.hex``.
      - Equal, and reported as different when one constant is moved
    * - Committed vectors against a fresh run of the generator
      - Equal, and a changed copy is told apart
+
+The netlist of the trial synthesis in the previous section, simulated with
+the kit's cell models and without timing, matched the same case files bit
+for bit: 19 directed tones, 600 random tones back to back and with gaps, 300
+tones on the degenerate paths and 2,000 further random tones.
 
 ``test_model.py`` compares the model with a floating-point SVD of the same
 quantized tones (2,000 random complex Gaussian tones, nt 2 to 8, nc 1 or 2,
@@ -478,22 +558,67 @@ seed 1), after scaling each model column to unit norm.
      - 1 - 2.2e-8
      - 1 - 3.0e-9
    * - Column 1, \|v_model^H v_float\| (1,023 tones with nc = 2)
-     - 1 - 1.4e-6
-     - 1 - 4.8e-9
+     - 1 - 1.0e-6
+     - 1 - 4.9e-9
    * - Lambda error relative to lambda1
-     - 7.0e-5
-     - 1.3e-5
+     - 2.5e-4
+     - 2.3e-5
    * - lambda2 error relative to lambda2, for lambda2 > lambda1 / 100
-     - 6.7e-3
-     - 4.0e-5
+     - 5.6e-4
+     - 6.1e-5
 
 The same script runs the directed degenerate tones, checks the output
 guarantees of every tone (rows at and above nt zero, parts below 2^14, column
 norms at most 2^15, real non-negative last row of column 0, lambda order) and
 reports FAIL when the model's columns are swapped.
 
-The accuracy of column 1 falls as sigma2 / sigma1 falls, because a rounding
-error of w of about 2^-16 reaches column 1 multiplied by sigma1 / sigma2.
-Below about 2^-11 the rank-one rule replaces the column. lambda2 carries an
-absolute error of about 2^-15 t, so its relative error grows as lambda2
-falls below lambda1 / 1000.
+Accuracy bounds
+---------------
+
+lambda1 carries the CORDIC's relative error of about 2^-15. lambda2 carries
+a relative error from the rounding of column 1 to 13 bits and of E to 17
+bits, below 2^-10 and at most 5.6e-4 in the random run above, plus the term
+eps^2 lambda1 for a direction error eps of column 1. That term stays below
+one LSB^2 for every tone that 12-bit inputs allow, so lambda2 holds a few
+parts in 10^4 down to the integer resolution of the result. For the strong
+tone with H(0,.) = (2000, 1000) and H(1,.) = (1000, 516), lambda2 is 163,
+against 163.42 from the floating-point SVD, where (t - rho) / 2 gave 0.
+
+Column 1 loses accuracy as sigma2 / sigma1 falls, because a rounding error
+of w of about 2^-16 reaches column 1 multiplied by sigma1 / sigma2. The
+median angle error is about 2^-15.5 sigma1 / sigma2 radians and the worst
+about four times more. The worst case therefore reaches one step of the MU
+codebooks' finest angles (pi / 256, 0.7 degrees) near
+sigma2 / sigma1 = 2^-7, and the median near 2^-9. Below about 2^-11 the
+rank-one rule replaces the column by a vector orthogonal to column 0, which
+is exact for Nt = 2 but an arbitrary direction of the orthogonal complement
+for larger Nt. Moving the rank-one threshold up to 2^-7 would therefore not
+help above Nt = 2, and it is left at 2^-11.
+
+``test_model.py --sweep 1000`` builds strong tones (largest part 2000) with
+a fixed sigma2 / sigma1 and random singular vectors, nt 2 to 8, and compares
+the model with a floating-point SVD of the quantized tone. The third column
+repeats the lambda2 figure with the former (t - rho) / 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - sigma2 / sigma1
+     - lambda2 error, median and largest
+     - Same with (t - rho) / 2
+     - Column 1 angle, median and worst
+   * - 2^-7
+     - +0.000 dB, 0.007 dB
+     - -1.74 dB, with lambda2 = 0 on some tones
+     - 0.20, 0.82 degrees
+   * - 2^-8
+     - +0.000 dB, 0.024 dB
+     - lambda2 = 0 on most tones
+     - 0.36, 1.65 degrees
+   * - 2^-11
+     - +0.008 dB, while lambda2 of about 1.5 LSB^2 is set by the integer
+       rounding of the result
+     - lambda2 = 0 on most tones
+     - 3.1 degrees, and up to 88 degrees where the rank-one rule replaces
+       the column

@@ -11,6 +11,8 @@ ATAN = [32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5,
 OUT_BITS = 13
 DEGENERATE_BITS = 5
 RANK_ONE_BITS = 12
+ENERGY_DROP = 14
+DIVISOR_BITS = 15
 ZERO_TONE_ENTRY = 1024
 UNIT = 1 << 14
 
@@ -103,7 +105,39 @@ def _phase_column(rows, w, phase_row, negate):
     shift = bitlen(max(size(raw[0]), size(raw[1]))) - 16
     w_phase = [round_shift_c(raw[0], shift), round_shift_c(raw[1], shift)]
     column = [_row_product(rows[k], w_phase) for k in range(8)]
-    return column
+    return column, w_phase
+
+
+def _degenerate(x0, last, big0):
+    """Energy test of column 0's upper rows, from their bit lengths in pass 1.
+
+    Each upper row counts as 4^len at the column's output scale. Only rows at the
+    largest upper length and one below are counted, and the rows are zeroed when
+    the count stays within (2^5)^2."""
+    lengths = [bitlen(size(x0[k])) for k in range(last)]
+    upper = max(lengths, default=0)
+    top = sum(1 for n in lengths if n and n == upper)
+    below = sum(1 for n in lengths if n and n == upper - 1)
+    margin = bitlen(big0) - (OUT_BITS - DEGENERATE_BITS) - upper
+    if margin < 0:
+        return False
+    return margin >= 2 or 4 * top + below <= 4 ** (margin + 1)
+
+
+def _second_lambda(column, shift, w_phase, lambda1):
+    """lambda2 as the energy of column 1 over the squared norm of its coefficients."""
+    energy = 1 << (ENERGY_DROP - 1)
+    for x in column:
+        re, im = round_shift_c(x, shift)
+        energy += re * re + im * im
+    norm = sum(part * part for z in w_phase for part in z)
+    norm_length = bitlen(norm)
+    divisor = round_shift(norm, norm_length - DIVISOR_BITS)
+    reciprocal = ((1 << 31) + divisor) // (2 * divisor)
+    lambda_shift = norm_length + 1 - 2 * shift
+    value = round_shift((energy >> ENERGY_DROP) * reciprocal, lambda_shift)
+    return min(value, lambda1), dict(energy=energy, norm=norm, divisor=divisor,
+                                     reciprocal=reciprocal, lambda_shift=lambda_shift)
 
 
 def lane_math_trace(h, nt, nc):
@@ -138,15 +172,11 @@ def lane_math_trace(h, nt, nc):
         rho_gain, _, two_theta = cordic_vector(-d_n, -m_n, ANGLE_PI)
     else:
         rho_gain, _, two_theta = cordic_vector(d_n, m_n, 0)
-    cos_t, sin_t = cordic_rotate(two_theta >> 1)
+    cos_t, sin_t = cordic_rotate((two_theta + 1) >> 1)
 
     # Singular values
     rho = round_shift(rho_gain * KINV, 16 - joint_shift)
-    if nonzero:
-        lambda1 = min((trace_t + rho + 1) >> 1, (1 << 32) - 1)
-        lambda2 = (max(trace_t - rho, 0) + 1) >> 1
-    else:
-        lambda1 = lambda2 = 0
+    lambda1 = min((trace_t + rho + 1) >> 1, (1 << 32) - 1) if nonzero else 0
 
     # Right singular vectors of H as coefficients of A's columns
     if g_zero:
@@ -158,11 +188,10 @@ def lane_math_trace(h, nt, nc):
     w = [w0, [(-w0[1][0], w0[1][1]), (w0[0][0], -w0[0][1])]]
 
     # Column 0
-    x0 = _phase_column(rows, w[0], last, False)
+    x0, _ = _phase_column(rows, w[0], last, False)
     big0 = max(size(x) for x in x0)
-    big0_upper = max([size(x0[k]) for k in range(last)], default=0)
     shift0 = bitlen(big0) - OUT_BITS
-    degenerate = bitlen(big0_upper) + OUT_BITS - DEGENERATE_BITS <= bitlen(big0)
+    degenerate = _degenerate(x0, last, big0)
     v0 = []
     for k in range(8):
         value = round_shift_c(x0[k], shift0)
@@ -186,10 +215,11 @@ def lane_math_trace(h, nt, nc):
 
     # Column 1
     phase_row = 0 if degenerate else last
-    x1 = _phase_column(rows, w[1], phase_row, degenerate)
+    x1, w1_phase = _phase_column(rows, w[1], phase_row, degenerate)
     big1 = max(size(x) for x in x1)
     shift1 = bitlen(big1) - OUT_BITS
     rank_one = bitlen(big1) + RANK_ONE_BITS <= bitlen(big0)
+    lambda2, lambda2_trace = _second_lambda(x1, shift1, w1_phase, lambda1)
     v1 = []
     for k in range(8):
         if nc != 2:
@@ -214,6 +244,7 @@ def lane_math_trace(h, nt, nc):
         m_hat=m_hat, joint_shift=joint_shift, d_n=d_n, m_n=m_n, two_theta=two_theta,
         cos=cos_t, sin=sin_t, rho=rho, w=w, degenerate=degenerate, rank_one=rank_one,
         shift0=shift0, shift1=shift1, big0=big0, big1=big1, nonzero=nonzero,
+        **lambda2_trace,
     )
     v = [[v0[k], v1[k]] for k in range(8)]
     return dict(v=v, lambda1=lambda1, lambda2=lambda2, trace=trace)
@@ -243,9 +274,10 @@ STEPS = dict(
     rho_gain=68, rotate=69, rho_capture=74, lambda_=75, w_issue=87,
     w0_capture=93, p0_issue=94, w1_capture=95, p0_capture=103,
     phase0_issue=104, raw0_size=111, wp_col0=114, pass1_col0=116,
-    pass2_col0=132, p1_issue=148, p1_capture=156, phase1_issue=157,
-    raw1_size=164, wp_col1=167, pass1_col1=169, pass2_col1=191, release=206,
-    last=212,
+    pass2_col0=132, p1_issue=148, pair_issue=153, p1_capture=156, phase1_issue=157,
+    pair_last=159, pair_row=161, raw1_size=164, wp_col1=167, pass1_col1=169,
+    norm_issue=185, pass2_col1=189, norm_capture=193, divisor=196, divide=197,
+    release=204, lambda2_issue=215, lambda2=221, last=222,
 )
 _S = STEPS
 
@@ -262,9 +294,9 @@ SCHEDULE = [
     (_S["joint_length"], _S["joint_length"], "length", "joint shift of (d, 2m)", "m_hat"),
     (_S["joint_shift"], _S["joint_shift"], "shift", "d_n and m_n", "joint shift"),
     (_S["vector_joint"], _S["vector_joint"] + ITERATIONS, "cordic", "vector (d_n, m_n): K rho, 2 theta", "d_n, m_n"),
-    (_S["rho_gain"], _S["rho_gain"] + 1, "mac", "issue K rho x 1/K, two halves", "cordic"),
-    (_S["rotate"], _S["rotate"] + ITERATIONS, "cordic", "rotate (1/K, 0) by theta: cos, sin", "2 theta"),
-    (_S["rho_capture"], _S["lambda_"] + 1, "shift", "rho, then lambda1 and lambda2 over two steps", "mac"),
+    (_S["rho_gain"], _S["rho_gain"] + 1, "mac", "issue K rho x 1/K, two halves; theta = (2 theta + 1) >> 1", "cordic"),
+    (_S["rotate"], _S["rotate"] + ITERATIONS, "cordic", "rotate (1/K, 0) by theta: cos, sin", "theta"),
+    (_S["rho_capture"], _S["lambda_"] + 1, "shift", "rho, then lambda1 over two steps", "mac"),
     (_S["w_issue"], _S["w_issue"] + 3, "mac", "issue c m_hat and s conj(g_hat), two halves each", "cos, sin"),
     (_S["w0_capture"], _S["w1_capture"], "shift", "w = product >> 15", "mac"),
     (_S["p0_issue"], _S["p0_issue"] + 2, "mac", "issue p0 = A(nt-1, :) w, two issues", "w"),
@@ -272,18 +304,26 @@ SCHEDULE = [
     (_S["phase0_issue"], _S["phase0_issue"] + 7, "mac", "issue w conj(p0_hat) twice, two halves each", "p0_hat"),
     (_S["raw0_size"], _S["wp_col0"] + 2, "length, shift", "w' normalized to 16 bits", "mac"),
     (_S["pass1_col0"], _S["pass1_col0"] + 15, "mac", "pass 1, column 0: rows of A w'", "w'"),
-    (_S["pass1_col0"] + 7, _S["pass1_col0"] + 21, "length", "row maxima, column 0", "mac"),
+    (_S["pass1_col0"] + 7, _S["pass1_col0"] + 21, "length", "row maxima and upper-row counts, column 0", "mac"),
     (_S["pass2_col0"], _S["pass2_col0"] + 15, "mac", "pass 2, column 0: rows of A w'", "w'"),
     (_S["pass2_col0"] + 6, _S["pass2_col0"] + 21, "shift", "degenerate test, write V(k, 0) a step later", "row maxima"),
     (_S["p1_issue"], _S["p1_issue"] + 1, "mac", "issue p1 = A(nt-1 or 0, :) w2", "degenerate test"),
+    (_S["pair_issue"], _S["pair_issue"] + 3, "mac", "issue |v|^2 and -a v of the rank-one row pair, two halves each", "V(k, 0)"),
     (_S["p1_capture"] - 2, _S["p1_capture"], "length, shift", "p1_hat", "mac"),
     (_S["phase1_issue"], _S["phase1_issue"] + 7, "mac", "issue w2 conj(p1_hat) twice, two halves each", "p1_hat"),
+    (_S["pair_last"], _S["pair_row"], "shift", "row pair, rounded", "mac"),
     (_S["raw1_size"], _S["wp_col1"] + 2, "length, shift", "w2' normalized to 16 bits", "mac"),
     (_S["pass1_col1"], _S["pass1_col1"] + 15, "mac", "pass 1, column 1: rows of A w2'", "w2'"),
     (_S["pass1_col1"] + 7, _S["pass1_col1"] + 21, "length", "row maxima, column 1, rank-one test", "mac"),
-    (_S["pass2_col1"], _S["pass2_col1"] + 15, "mac", "pass 2, column 1: rows of A w2' or the row pair", "rank-one test"),
-    (_S["pass2_col1"] + 6, _S["last"], "shift", "write V(k, 1) a step later", "output shift"),
+    (_S["norm_issue"], _S["norm_issue"] + 3, "mac", "issue |w2'|^2, two halves per entry", "w2'"),
+    (_S["pass2_col1"], _S["pass2_col1"] + 15, "mac", "pass 2, column 1: rows of A w2'", "w2'"),
+    (_S["norm_capture"], _S["divisor"], "length, shift", "divisor = |w2'|^2 normalized to 15 bits", "mac"),
+    (_S["divide"], _S["divide"] + 16, "divider", "reciprocal 2^30 / divisor rounded half up, one bit per step", "divisor"),
+    (_S["pass2_col1"] + 6, _S["pass2_col1"] + 21, "shift", "write V(k, 1) or the row pair a step later", "output shift"),
+    (_S["pass2_col1"] + 7, _S["lambda2_issue"] - 1, "squarer", "energy of the rounded V(k, 1)", "V(k, 1)"),
     (_S["release"] + 1, _S["last"], "load", "load_ready: the next tone may load", "last pass issue"),
+    (_S["lambda2_issue"], _S["lambda2_issue"] + 1, "mac", "issue energy x reciprocal, two halves", "energy, reciprocal"),
+    (_S["lambda2"], _S["last"], "shift", "lambda2, then the clamp to lambda1", "mac"),
     (_S["last"] + 1, _S["last"] + 1, "control", "v_valid", "last write"),
 ]
 

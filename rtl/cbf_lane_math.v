@@ -40,14 +40,23 @@ module cbf_lane_math (
     localparam [7:0] STEP_PASS1_COL0    = 8'd116;
     localparam [7:0] STEP_PASS2_COL0    = 8'd132;
     localparam [7:0] STEP_P1_ISSUE      = 8'd148;
+    localparam [7:0] STEP_PAIR_ISSUE    = 8'd153;
     localparam [7:0] STEP_P1_CAPTURE    = 8'd156;
     localparam [7:0] STEP_PHASE1_ISSUE  = 8'd157;
+    localparam [7:0] STEP_PAIR_LAST     = 8'd159;
+    localparam [7:0] STEP_PAIR_ROW      = 8'd161;
     localparam [7:0] STEP_RAW1_SIZE     = 8'd164;
     localparam [7:0] STEP_WP_COL1       = 8'd167;
     localparam [7:0] STEP_PASS1_COL1    = 8'd169;
-    localparam [7:0] STEP_PASS2_COL1    = 8'd191;
-    localparam [7:0] STEP_RELEASE       = 8'd206;
-    localparam [7:0] STEP_LAST          = 8'd212;
+    localparam [7:0] STEP_NORM_ISSUE    = 8'd185;
+    localparam [7:0] STEP_PASS2_COL1    = 8'd189;
+    localparam [7:0] STEP_NORM_CAPTURE  = 8'd193;
+    localparam [7:0] STEP_DIVISOR       = 8'd196;
+    localparam [7:0] STEP_DIVIDE        = 8'd197;
+    localparam [7:0] STEP_RELEASE       = 8'd204;
+    localparam [7:0] STEP_LAMBDA2_ISSUE = 8'd215;
+    localparam [7:0] STEP_LAMBDA2       = 8'd221;
+    localparam [7:0] STEP_LAST          = 8'd222;
 
     localparam MODE_MUL  = 2'd0;
     localparam MODE_MULC = 2'd1;
@@ -133,7 +142,9 @@ module cbf_lane_math (
 
     // Scalar state
     reg        [27:0] trace_t;
-    reg signed [27:0] trace_d;
+    reg signed [35:0] scalar_re;
+    wire signed [27:0] trace_d = scalar_re[27:0];
+    reg signed [19:0] theta;
     reg        [4:0]  diff_length;
     reg signed [6:0]  g_shift;
     reg               g_zero;
@@ -148,6 +159,15 @@ module cbf_lane_math (
     reg               acc_zero;
     reg        [5:0]  big_length;
     reg        [5:0]  upper_length;
+    reg        [2:0]  upper_top;
+    reg        [2:0]  upper_below;
+    reg        [5:0]  norm_length;
+    reg signed [6:0]  lambda2_shift;
+    reg signed [17:0] pair_row_re;
+    reg signed [17:0] pair_row_im;
+    reg signed [17:0] pair_last_re;
+    reg        [16:0] reciprocal;
+    reg        [30:0] energy;
     reg        [5:0]  column0_length;
     reg               degenerate;
     reg        [2:0]  best_row;
@@ -233,7 +253,12 @@ module cbf_lane_math (
     wire [5:0] capture_length_next = (acc_length > capture_length) ? acc_length : capture_length;
 
     // Decisions on the pass 1 maxima
-    wire degenerate_now = ({1'b0, upper_length} + 7'd8 <= {1'b0, big_length});
+    // Energy of the upper rows against (2^5)^2 at output scale, counted in powers of four
+    wire signed [7:0] upper_margin = $signed({2'b00, big_length}) - $signed({2'b00, upper_length}) - 8'sd8;
+    wire [5:0] upper_count = {1'b0, upper_top, 2'b00} + {3'b000, upper_below};
+    wire degenerate_now = !upper_margin[7] &&
+                          (upper_margin > 8'sd1 ||
+                           upper_count <= ((upper_margin == 8'sd1) ? 6'd16 : 6'd4));
     wire rank_one = ({1'b0, big_length} + 7'd12 <= {1'b0, column0_length});
     wire [2:0] phase_row = (degenerate && step >= STEP_P1_ISSUE) ? 3'd0 : last_row;
 
@@ -328,13 +353,17 @@ module cbf_lane_math (
     localparam [3:0] X_W2_1 = 4'd8;
     localparam [3:0] X_COS = 4'd9;
     localparam [3:0] X_SIN = 4'd10;
-    localparam [2:0] Y_TONE = 3'd0;
-    localparam [2:0] Y_KINV = 3'd1;
-    localparam [2:0] Y_M = 3'd2;
-    localparam [2:0] Y_G = 3'd3;
-    localparam [2:0] Y_PHASE = 3'd4;
-    localparam [2:0] Y_LAST = 3'd5;
-    localparam [2:0] Y_BEST = 3'd6;
+    localparam [3:0] X_RECIPROCAL = 4'd11;
+    localparam [3:0] Y_TONE = 4'd0;
+    localparam [3:0] Y_KINV = 4'd1;
+    localparam [3:0] Y_M = 4'd2;
+    localparam [3:0] Y_G = 4'd3;
+    localparam [3:0] Y_PHASE = 4'd4;
+    localparam [3:0] Y_LAST = 4'd5;
+    localparam [3:0] Y_BEST = 4'd6;
+    localparam [3:0] Y_WP0 = 4'd7;
+    localparam [3:0] Y_WP1 = 4'd8;
+    localparam [3:0] Y_ENERGY = 4'd9;
 
     // MAC control, decoded a step ahead and registered
     wire [7:0] ahead = step_ahead;
@@ -346,21 +375,18 @@ module cbf_lane_math (
     wire       ahead_pass_col0 = pass1_col0_offset < 8'd32;
     wire       ahead_pass1_col1 = pass1_col1_offset < 8'd16;
     wire       ahead_pass2_col1 = pass2_col1_offset < 8'd16;
-    wire [3:0] ahead_pass_index = ahead_pass_col0 ? pass1_col0_offset[3:0] :
-                                  (ahead_pass1_col1 ? pass1_col1_offset[3:0] : pass2_col1_offset[3:0]);
-    wire       ahead_chain = ahead_pass_index[0];
-    wire [2:0] ahead_row = ahead_pass_index[3:1];
+    wire       ahead_chain = ahead_pass_col0 ? pass1_col0_offset[0] :
+                             (ahead_pass1_col1 ? pass1_col1_offset[0] : pass2_col1_offset[0]);
     wire       ahead_phase0 = phase0_offset < 8'd8;
     wire       ahead_phase1 = phase1_offset < 8'd8;
     wire [1:0] ahead_phase_offset = ahead_phase0 ? phase0_offset[1:0] : phase1_offset[1:0];
-    wire       rank_one_next = ({1'b0, column_length_next} + 7'd12 <= {1'b0, column0_length});
 
     reg         next_issue;
     reg [1:0]   next_mode;
     reg         next_clear;
     reg         next_scale;
     reg [3:0]   next_x;
-    reg [2:0]   next_y;
+    reg [3:0]   next_y;
     reg         next_wide;
 
     always @(*) begin
@@ -375,18 +401,10 @@ module cbf_lane_math (
             next_mode  = ahead[3] ? MODE_MULC : MODE_POW;
             next_clear = (ahead[2:0] == 3'd0);
             next_x     = X_TONE;
-        end else if (ahead_pass_col0 || ahead_pass1_col1 || (ahead_pass2_col1 && !rank_one_next)) begin
+        end else if (ahead_pass_col0 || ahead_pass1_col1 || ahead_pass2_col1) begin
             next_mode  = MODE_MULC;
             next_clear = !ahead_chain;
             next_x     = ahead_chain ? X_WP1 : X_WP0;
-        end else if (ahead_pass2_col1) begin
-            // Rank-one column 1: the row pair, high and low halves of the second operand
-            next_mode  = (ahead_row == best_row) ? MODE_MUL : MODE_MULC;
-            next_clear = !ahead_chain;
-            next_scale = !ahead_chain;
-            next_wide  = 1'b1;
-            next_x     = (ahead_row == best_row || ahead_row == last_row) ? X_BEST : X_ZERO;
-            next_y     = (ahead_row == best_row) ? Y_LAST : Y_BEST;
         end else if (ahead_phase0 || ahead_phase1) begin
             next_mode  = MODE_MULC;
             next_clear = !ahead_phase_offset[0];
@@ -441,6 +459,47 @@ module cbf_lane_math (
                     next_clear = 1'b0;
                     next_x     = X_W2_1;
                 end
+                // Row pair of a rank-one column 1: |v|^2, then -a v
+                STEP_PAIR_ISSUE, STEP_PAIR_ISSUE + 8'd1: begin
+                    next_mode  = MODE_MULC;
+                    next_clear = (ahead == STEP_PAIR_ISSUE);
+                    next_scale = next_clear;
+                    next_x     = X_BEST;
+                    next_y     = Y_BEST;
+                    next_wide  = 1'b1;
+                end
+                STEP_PAIR_ISSUE + 8'd2, STEP_PAIR_ISSUE + 8'd3: begin
+                    next_clear = (ahead == STEP_PAIR_ISSUE + 8'd2);
+                    next_scale = next_clear;
+                    next_x     = X_BEST;
+                    next_y     = Y_LAST;
+                    next_wide  = 1'b1;
+                end
+                // Squared norm of column 1's coefficients
+                STEP_NORM_ISSUE, STEP_NORM_ISSUE + 8'd1: begin
+                    next_mode  = MODE_MULC;
+                    next_clear = (ahead == STEP_NORM_ISSUE);
+                    next_scale = next_clear;
+                    next_x     = X_WP0;
+                    next_y     = Y_WP0;
+                    next_wide  = 1'b1;
+                end
+                STEP_NORM_ISSUE + 8'd2, STEP_NORM_ISSUE + 8'd3: begin
+                    next_mode  = MODE_MULC;
+                    next_clear = 1'b0;
+                    next_scale = (ahead == STEP_NORM_ISSUE + 8'd2);
+                    next_x     = X_WP1;
+                    next_y     = Y_WP1;
+                    next_wide  = 1'b1;
+                end
+                // Energy of column 1 times the reciprocal of its squared norm
+                STEP_LAMBDA2_ISSUE, STEP_LAMBDA2_ISSUE + 8'd1: begin
+                    next_clear = (ahead == STEP_LAMBDA2_ISSUE);
+                    next_scale = next_clear;
+                    next_x     = X_RECIPROCAL;
+                    next_y     = Y_ENERGY;
+                    next_wide  = 1'b1;
+                end
                 default: begin
                     next_issue = 1'b0;
                 end
@@ -453,7 +512,7 @@ module cbf_lane_math (
     reg         mac_clear;
     reg         mac_scale;
     reg [3:0]   x_select;
-    reg [2:0]   y_select;
+    reg [3:0]   y_select;
     reg         y_wide;
 
     // Step 0 follows a start directly, so its control is a constant
@@ -519,6 +578,10 @@ module cbf_lane_math (
                 mac_xr = cordic_y;
                 mac_xi = 18'sd0;
             end
+            X_RECIPROCAL: begin
+                mac_xr = {1'b0, reciprocal};
+                mac_xi = 18'sd0;
+            end
             default: begin
                 mac_xr = 18'sd0;
                 mac_xi = 18'sd0;
@@ -548,6 +611,18 @@ module cbf_lane_math (
             Y_BEST: begin
                 y_wide_re = best_re;
                 y_wide_im = best_im;
+            end
+            Y_WP0: begin
+                y_wide_re = wp0_re;
+                y_wide_im = wp0_im;
+            end
+            Y_WP1: begin
+                y_wide_re = wp1_re;
+                y_wide_im = wp1_im;
+            end
+            Y_ENERGY: begin
+                y_wide_re = {1'b0, energy[30:14]};
+                y_wide_im = 18'sd0;
             end
             default: begin
                 y_wide_re = 18'sd0;
@@ -595,7 +670,7 @@ module cbf_lane_math (
         end else begin
             cordic_x_in = KINV;
             cordic_y_in = 18'sd0;
-            cordic_z_in = cordic_z >>> 1;
+            cordic_z_in = theta;
         end
     end
 
@@ -684,23 +759,25 @@ module cbf_lane_math (
     reg signed [6:0]  shift_im_amount;
     reg signed [6:0]  amount_next;
     reg                shift_scalars;
-    wire signed [35:0] shift_in_re = shift_scalars ? {{8{trace_d[27]}}, trace_d} : acc_re;
+    wire signed [35:0] shift_in_re = shift_scalars ? scalar_re : acc_re;
     wire signed [35:0] shift_in_im = shift_scalars ? {{18{m_hat[17]}}, m_hat} : acc_im;
     wire signed [31:0] shift_re;
     wire signed [17:0] shift_im;
 
     // Source of the next step's shift amount, decoded a step earlier
-    localparam [2:0] AMOUNT_COLUMN = 3'd0;
-    localparam [2:0] AMOUNT_ACC = 3'd1;
-    localparam [2:0] AMOUNT_16 = 3'd2;
-    localparam [2:0] AMOUNT_JOINT = 3'd3;
-    localparam [2:0] AMOUNT_RHO = 3'd4;
-    localparam [2:0] AMOUNT_15 = 3'd5;
-    localparam [2:0] AMOUNT_CAPTURE_NEXT = 3'd6;
-    localparam [2:0] AMOUNT_CAPTURE = 3'd7;
-    reg [2:0] amount_select_next;
-    reg [2:0] amount_select;
-    reg       pair_columns;
+    localparam [3:0] AMOUNT_COLUMN = 4'd0;
+    localparam [3:0] AMOUNT_ACC = 4'd1;
+    localparam [3:0] AMOUNT_16 = 4'd2;
+    localparam [3:0] AMOUNT_JOINT = 4'd3;
+    localparam [3:0] AMOUNT_RHO = 4'd4;
+    localparam [3:0] AMOUNT_15 = 4'd5;
+    localparam [3:0] AMOUNT_CAPTURE_NEXT = 4'd6;
+    localparam [3:0] AMOUNT_CAPTURE = 4'd7;
+    localparam [3:0] AMOUNT_PAIR = 4'd8;
+    localparam [3:0] AMOUNT_NORM = 4'd9;
+    localparam [3:0] AMOUNT_LAMBDA2 = 4'd10;
+    reg [3:0] amount_select_next;
+    reg [3:0] amount_select;
 
     always @(*) begin
         case (step_ahead)
@@ -712,14 +789,16 @@ module cbf_lane_math (
             STEP_W0_CAPTURE - 8'd1, STEP_W1_CAPTURE - 8'd1: amount_select_next = AMOUNT_15;
             STEP_WP_COL0 - 8'd1, STEP_WP_COL1 - 8'd1: amount_select_next = AMOUNT_CAPTURE_NEXT;
             STEP_WP_COL0 + 8'd1, STEP_WP_COL1 + 8'd1: amount_select_next = AMOUNT_CAPTURE;
+            STEP_PAIR_LAST - 8'd1, STEP_PAIR_ROW - 8'd1: amount_select_next = AMOUNT_PAIR;
+            STEP_DIVISOR - 8'd1: amount_select_next = AMOUNT_NORM;
+            STEP_LAMBDA2 - 8'd1: amount_select_next = AMOUNT_LAMBDA2;
             default: amount_select_next = AMOUNT_COLUMN;
         endcase
     end
 
     always @(posedge clk) begin
         amount_select <= start ? AMOUNT_COLUMN : amount_select_next;
-        pair_columns  <= !start && (step_ahead >= STEP_PASS2_COL1);
-        shift_scalars <= !start && (step_ahead == STEP_JOINT_SHIFT);
+        shift_scalars <= !start && (step_ahead == STEP_JOINT_SHIFT || step_ahead == STEP_DIVISOR);
     end
 
     always @(*) begin
@@ -731,13 +810,10 @@ module cbf_lane_math (
             AMOUNT_15: amount_next = 7'sd15;
             AMOUNT_CAPTURE_NEXT: amount_next = $signed({1'b0, capture_length_next}) - 7'sd16;
             AMOUNT_CAPTURE: amount_next = $signed({1'b0, capture_length}) - 7'sd16;
-            default: begin
-                if (pair_columns && rank_one) begin
-                    amount_next = pair_shift;
-                end else begin
-                    amount_next = $signed({1'b0, column_length_next}) - 7'sd13;
-                end
-            end
+            AMOUNT_PAIR: amount_next = pair_shift;
+            AMOUNT_NORM: amount_next = $signed({1'b0, norm_length}) - 7'sd15;
+            AMOUNT_LAMBDA2: amount_next = lambda2_shift;
+            default: amount_next = $signed({1'b0, column_length_next}) - 7'sd13;
         endcase
     end
 
@@ -814,11 +890,15 @@ module cbf_lane_math (
             entry_re = 18'sd0;
             entry_im = 18'sd0;
         end else if (rank_one) begin
+            entry_re = 18'sd0;
+            entry_im = 18'sd0;
             if (best_size == 14'd0) begin
                 entry_re = (write_row == 3'd0) ? -18'sd4096 : 18'sd0;
-                entry_im = 18'sd0;
+            end else if (write_row == best_row) begin
+                entry_re = pair_row_re;
+                entry_im = pair_row_im;
             end else if (write_row == last_row) begin
-                entry_im = 18'sd0;
+                entry_re = pair_last_re;
             end
         end else if (write_row == phase_row) begin
             entry_im = 18'sd0;
@@ -838,11 +918,13 @@ module cbf_lane_math (
     end
 
     // Scalar datapath
+    wire [27:0] difference = acc_re[27:0] - acc_im[27:0];
+
     always @(posedge clk) begin
         if (running) begin
             if (step == STEP_GRAM_CAPTURE) begin
-                trace_t <= acc_re[27:0] + acc_im[27:0];
-                trace_d <= acc_re[27:0] - acc_im[27:0];
+                trace_t   <= acc_re[27:0] + acc_im[27:0];
+                scalar_re <= {{8{difference[27]}}, difference};
             end
             if (step == STEP_DIFF_LENGTH) begin
                 diff_length <= diff_length_now;
@@ -864,17 +946,46 @@ module cbf_lane_math (
                 hold_b_re <= shift_re[17:0];
                 hold_b_im <= g_zero ? 18'sd0 : shift_im;
             end
+            // Round theta = 2 theta / 2 half up, a step before the rotation reads it
+            if (step == STEP_RHO_GAIN) begin
+                theta <= (cordic_z + 20'sd1) >>> 1;
+            end
             if (step == STEP_RHO_CAPTURE) begin
                 v_lambda1 <= shift_re;
             end
-            // Sum and difference first, then the rounding halves, over two steps for timing
+            // Sum first, then the rounding half, over two steps for timing
             if (step == STEP_LAMBDA) begin
                 v_lambda1 <= {4'd0, trace_t} + v_lambda1 + 32'd1;
-                v_lambda2 <= {4'd0, trace_t} - v_lambda1 + 32'd1;
             end
             if (step == STEP_LAMBDA + 8'd1) begin
                 v_lambda1 <= nonzero ? v_lambda1 >> 1 : 32'd0;
-                v_lambda2 <= (nonzero && !v_lambda2[31]) ? v_lambda2 >> 1 : 32'd0;
+            end
+
+            // Row pair of a rank-one column 1
+            if (step == STEP_PAIR_LAST) begin
+                pair_last_re <= shift_re[17:0];
+            end
+            if (step == STEP_PAIR_ROW) begin
+                pair_row_re <= shift_re[17:0];
+                pair_row_im <= shift_im;
+            end
+
+            // lambda2 from column 1's energy and its coefficients' squared norm
+            if (step == STEP_NORM_CAPTURE) begin
+                scalar_re <= acc_re;
+            end
+            if (step == STEP_NORM_CAPTURE + 8'd1) begin
+                norm_length <= acc_length;
+            end
+            if (step == STEP_DIVISOR) begin
+                lambda2_shift <= $signed({1'b0, norm_length}) + 7'sd27 - $signed({big_length, 1'b0});
+            end
+            if (step == STEP_LAMBDA2) begin
+                v_lambda2 <= shift_re;
+            end
+            // Keep lambda1 >= lambda2, which rounding can break for equal singular values
+            if (step == STEP_LAMBDA2 + 8'd1 && v_lambda2 > v_lambda1) begin
+                v_lambda2 <= v_lambda1;
             end
             if (step == STEP_W0_CAPTURE) begin
                 hold_c_re <= shift_re[17:0];
@@ -919,13 +1030,24 @@ module cbf_lane_math (
             if (step == STEP_PASS1_COL0 || step == STEP_PASS1_COL1) begin
                 big_length   <= 6'd0;
                 upper_length <= 6'd0;
+                upper_top    <= 3'd0;
+                upper_below  <= 3'd0;
             end
             if (size1_col0 || size1_col1) begin
                 if (acc_length > big_length) begin
                     big_length <= acc_length;
                 end
-                if (size_row < last_row && acc_length > upper_length) begin
-                    upper_length <= acc_length;
+                // Count the upper rows at the largest length and one below
+                if (size_row < last_row && acc_length != 6'd0) begin
+                    if (acc_length > upper_length) begin
+                        upper_length <= acc_length;
+                        upper_top    <= 3'd1;
+                        upper_below  <= (acc_length == upper_length + 6'd1) ? upper_top : 3'd0;
+                    end else if (acc_length == upper_length) begin
+                        upper_top <= upper_top + 3'd1;
+                    end else if (acc_length + 6'd1 == upper_length) begin
+                        upper_below <= upper_below + 3'd1;
+                    end
                 end
             end
             if (step == RESULT2_COL0) begin
@@ -950,6 +1072,61 @@ module cbf_lane_math (
             if (write_col0 && write_row == last_row) begin
                 last_re <= write_re;
             end
+        end
+    end
+
+    // Reciprocal of the normalized squared norm, rounded half up: (2^31 + divisor) / (2 divisor),
+    // one quotient bit per step with the divisor's own bits as the dividend's low part
+    reg        [15:0] divisor;
+    reg        [15:0] remainder;
+    reg        [16:0] dividend_bits;
+    wire       [16:0] partial = {remainder, dividend_bits[16]};
+    wire       [17:0] trial = {1'b0, partial} - {1'b0, divisor, 1'b0};
+    wire       [7:0]  divide_offset = step - STEP_DIVIDE;
+
+    always @(posedge clk) begin
+        if (running && step == STEP_DIVISOR) begin
+            divisor       <= shift_re[15:0];
+            dividend_bits <= {1'b0, shift_re[15:0]};
+            remainder     <= 16'd16384;
+        end else if (divide_offset < 8'd17) begin
+            remainder     <= trial[17] ? partial[15:0] : trial[15:0];
+            dividend_bits <= {dividend_bits[15:0], 1'b0};
+            reciprocal    <= {reciprocal[15:0], !trial[17]};
+        end
+    end
+
+    // Energy of column 1 from its rounded rows: real part, then imaginary part, squared in two halves
+    reg               square_second;
+    reg               operand_valid;
+    reg               square_valid_a;
+    reg               square_valid_b;
+    reg signed [14:0] square_operand;
+    reg signed [22:0] square_low;
+    reg signed [20:0] square_high;
+    reg        [27:0] square;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            square_second  <= 1'b0;
+            operand_valid  <= 1'b0;
+            square_valid_a <= 1'b0;
+            square_valid_b <= 1'b0;
+        end else begin
+            square_second  <= write_col1;
+            operand_valid  <= write_col1 || square_second;
+            square_valid_a <= operand_valid;
+            square_valid_b <= square_valid_a;
+        end
+        square_operand <= write_col1 ? write_re[14:0] : write_im[14:0];
+        square_low     <= square_operand * $signed({1'b0, square_operand[6:0]});
+        square_high    <= square_operand * $signed(square_operand[14:7]);
+        square         <= {square_high, 7'd0} + {{5{square_low[22]}}, square_low};
+        // Start from half an LSB of energy[30:14], so the MAC operand is rounded
+        if (running && step == STEP_PASS2_COL1) begin
+            energy <= 31'd8192;
+        end else if (square_valid_b) begin
+            energy <= energy + {3'b000, square};
         end
     end
 

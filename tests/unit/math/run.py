@@ -10,7 +10,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-BUILD = os.path.join(ROOT, "build", "math")
+BUILD = os.environ.get("MATH_BUILD", os.path.join(ROOT, "build", "math"))
 CASES = os.path.join(ROOT, "tests", "cases")
 RTL = ["cbf_lane_math.v", "cbf_complex_mac.v", "cbf_cordic.v", "cbf_round_shift.v",
        "cbf_bit_length.v"]

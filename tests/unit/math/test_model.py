@@ -147,6 +147,10 @@ def degenerate_tones():
     tones.append(("single entry", 2, 1, [[(0, 0), (2047, 0)] + [(0, 0)] * 6, [(0, 0)] * 8]))
     equal = [[(1000, 0)] + [(0, 0)] * 7, [(0, 0), (1000, 0)] + [(0, 0)] * 6]
     tones.append(("equal singular values", 2, 2, equal))
+    strong = [[(2000, 0), (1000, 0)] + [(0, 0)] * 6, [(1000, 0), (516, 0)] + [(0, 0)] * 6]
+    tones.append(("strong tone, nearly rank one", 2, 2, strong))
+    upper = [[(12, 12)] * 7 + [(1654, 0)], [(0, 0), (0, 300)] + [(0, 0)] * 6]
+    tones.append(("small upper rows, large energy", 8, 2, upper))
     return tones
 
 
@@ -175,6 +179,18 @@ def directed_run():
             if result["lambda1"] or result["lambda2"] or v[0][0][0] <= 0 or v[1][1][0] <= 0:
                 print("  fault: zero tone is not [e0 e1]")
                 ok = False
+        if name == "strong tone, nearly rank one":
+            _, lam = float_svd(hn, nt)
+            if abs(result["lambda2"] - lam[1]) > 0.01 * lam[1]:
+                print("  fault: lambda2 %d, expected %.2f" % (result["lambda2"], lam[1]))
+                ok = False
+        if name == "small upper rows, large energy":
+            vf, _ = float_svd(hn, nt)
+            col = np.array([complex(*v[k][0]) for k in range(nt)])
+            overlap = abs(np.vdot(col / np.linalg.norm(col), vf[:, 0]))
+            if tr["degenerate"] or overlap < 1 - 1e-6:
+                print("  fault: column 0 upper rows zeroed (overlap 1 - %.1e)" % (1 - overlap))
+                ok = False
         if name.startswith("rank one") and nc == 2:
             a = np.array([complex(*v[k][0]) for k in range(nt)])
             b = np.array([complex(*v[k][1]) for k in range(nt)])
@@ -185,13 +201,51 @@ def directed_run():
     return ok
 
 
+def ratio_sweep(count, seed):
+    """lambda2 and column 1 at fixed sigma2 / sigma1, strong tones (largest part 2000)."""
+    for exponent in (-7, -8, -11):
+        rng = random.Random(seed)
+        errors = []
+        angles = []
+        for _ in range(count):
+            nt = rng.randint(2, 8)
+            u = np.linalg.qr(np.array([[complex(rng.gauss(0, 1), rng.gauss(0, 1))
+                                         for _ in range(2)] for _ in range(2)]))[0]
+            w = np.linalg.qr(np.array([[complex(rng.gauss(0, 1), rng.gauss(0, 1))
+                                         for _ in range(nt)] for _ in range(nt)]))[0]
+            sigma = np.zeros((2, nt))
+            sigma[0, 0] = 1.0
+            sigma[1, 1] = 2.0 ** exponent
+            hm = u @ sigma @ w.conj().T
+            hm *= 2000 / max(np.abs(hm.real).max(), np.abs(hm.imag).max())
+            h = [[(int(round(hm[c, k].real)), int(round(hm[c, k].imag))) for k in range(nt)]
+                 + [(0, 0)] * (8 - nt) for c in range(2)]
+            _, hn = cbf_ingest.normalize(h, nt)
+            result = cbf_math.lane_math(hn, 0, dict(nt=nt, nc=2))
+            vf, lam = float_svd(hn, nt)
+            errors.append(10 * np.log10(max(result["lambda2"], 1e-9) / lam[1]))
+            col = np.array([complex(*result["v"][k][1]) for k in range(nt)])
+            overlap = min(1.0, abs(np.vdot(col / np.linalg.norm(col), vf[:, 1])))
+            angles.append(np.degrees(np.arccos(overlap)))
+        errors = np.array(errors)
+        print("sigma2/sigma1 = 2^%d: lambda2 error median %+.4f dB, largest %.4f dB, "
+              "column 1 angle median %.2f, worst %.2f degrees over %d tones"
+              % (exponent, np.median(errors), np.abs(errors).max(), np.median(angles),
+                 max(angles), count))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--count", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true",
                         help="swap the model's columns, which the checks must catch")
+    parser.add_argument("--sweep", type=int, default=0,
+                        help="tones per ratio for the sigma2 / sigma1 sweep, which only reports")
     args = parser.parse_args()
+    if args.sweep:
+        ratio_sweep(args.sweep, args.seed)
+        return 0
     print("directed degenerate tones")
     ok_directed = directed_run()
     print("random tones against numpy SVD")
