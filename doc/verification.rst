@@ -217,8 +217,13 @@ Runs
        [a, 0, 0] for a = 0.5 and 0.5j, also with a column-1 entry below the
        degenerate threshold; Nt 4 MU 9/7 with stream 1 on antenna 3 and
        stream 2 on antenna 1; noise 0 and 4095, so that SNR codes clamp at
-       both ends
-     - degenerate channels, second review cases 1 and 3
+       both ends; four consecutive tones with antenna 1 unheard at Nt 6 Nc 2
+       (MU 9/7) and Nt 3 Nc 1 (SU 6/4), and two with antenna 2 unheard at
+       Nt 6, so that a psi on the pi/2 axis feeds the next psi on both lanes;
+       four consecutive tones each at Nt 4 Nc 2 (MU 9/7) and Nt 8 Nc 2
+       (SU 4/2) whose psi(Nt,2) operand is a few LSB below zero
+     - degenerate channels, second review cases 1 and 3, R5 (psi just
+       below 0)
      - every beat against the model; the generator rebuilds V from the
        model's angles and checks the zero tones' indices and averages
    * - ``workload``
@@ -378,7 +383,7 @@ Results
      -
    * - ``degenerate``
      - pass
-     - 29,300
+     - 36,900
      -
    * - ``workload``
      - pass
@@ -391,6 +396,56 @@ The testbench was seen to fail on bad input: with one bit flipped in an
 expected beat of ``directed`` it reports that beat and ends with
 ``BENCH FAIL``, and against a stand-in design that raises ``ch_ready`` one
 edge early after reset every run fails at the first reset.
+
+Mutant survivors
+----------------
+
+The sign-off mutant check (``signoff run signoff/chebec_cbf.toml --only
+mutants``, default draw) catches 27 of 30 mutants over all modules and 20 of
+20 in control logic, both before and after the psi tones of ``degenerate``
+were added. The three survivors cannot change a report beat for any legal
+input, for the reasons below, so no run catches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Outcome
+   * - ``cbf_quadrant_rotate`` of the psi operand in lane 1, the match of
+       quadrant 0 stuck at 1
+     - Unreachable. The mutant changes only the x operand loaded in
+       quadrant 3 (x >= 0, y < 0), which becomes x instead of -y. A psi
+       operand y is a row's real part after its phi removal, which is never
+       negative, so only the last row can give quadrant 3. In column 1 the
+       math stage turns the last row to its own phase, and 199,451 model
+       tones (Nt 2 to 8, Nc 1 and 2, entries from one LSB to full scale,
+       some antennas zero) gave no psi(Nt,1) operand below zero. In column 2
+       psi(Nt,2) can be a few LSB below zero. Its index is then 0 whatever
+       the loop does, and its magnitude is written to V(2,2) in the last
+       slot, where nothing reads it. ``degenerate`` loads quadrant 3 four
+       times on each lane (counted by a monitor in a copy of the RTL) and
+       still passes with the mutant.
+   * - ``cbf_packer`` ``tone_count``, bit 1 of the next value stuck at 1
+       outside reset
+     - Unreachable. The reset value stays 0, but every later value has
+       bit 1 set, so the count never equals 1,024. The counter is read only
+       by the forced close at 1,024 tones of an open sounding, and the
+       largest grid (320 MHz, Ng 4) has 997 grouped tones. A reset clears
+       ``open``, and the first tone of every sounding loads the count with 1,
+       so a sounding after a reset does not reach it either.
+   * - ``cbf_bit_length`` of the imaginary accumulator in lane 0's math
+       stage, bit 35 of the zero constant inverted
+     - Unreachable. The constant belongs to the term for bit 33, so only a
+       magnitude from 2^33 to 2^34 - 1 loses its length. The largest
+       imaginary product is the phase step's w times conj(p), with
+       \|w\| at most 2^16.5 and each part of p normalized to at most 2^15,
+       so it stays near 2^32, half of what the term needs. sin times g is
+       below 2^31 and the rank-one pair below 2^28, the column norms are
+       squared magnitudes, the gain, m and reciprocal products have real
+       operands only, and the tone products have 12-bit entries. Over the
+       eleven runs the monitor saw an imaginary length of at most 32 on
+       both lanes (the real part reaches 34).
 
 Limits
 ------

@@ -624,7 +624,55 @@ def degenerate_run(model):
         checks.append((position, check_on_antenna(label, 0, 2)))
         checks.append((position, check_on_antenna(label, 1, 0)))
     run.sounding(model, 4, 2, 16, 20, MU97, directed=directed, checks=checks)
+
+    # Unheard antenna 1, so psi(2,1) lies on the pi/2 axis and its held
+    # magnitude is the x operand of psi(3,1). Consecutive positions put such
+    # tones on every lane. An unheard antenna 2 does the same in column 2.
+    def unheard(nt, antenna):
+        chains = run.random_tone(nt, exponent=rng.randrange(4))
+        for chain in chains:
+            chain[antenna] = (0, 0)
+        return chains
+
+    for nt, nc, codebook in ((6, 2, MU97), (3, 1, SU64)):
+        directed = {position: unheard(nt, 0) for position in range(4)}
+        checks = [(position, check_indices("unheard antenna 1", "psi1", {0: HAND_PSI_TOP[codebook]}))
+                  for position in range(4)]
+        if nc == 2:
+            directed.update({position: unheard(nt, 1) for position in (4, 5)})
+        run.sounding(model, nt, nc, 16, 20, codebook, directed=directed, checks=checks)
+
+    # psi(Nt,2) just below 0, which must saturate to index 0 on both lanes
+    for nt, codebook in ((4, MU97), (8, SU42)):
+        found = below_zero_tones(model, rng, nt, 4)
+        checks = [(position, check_indices("psi(%d,2) below 0" % nt, "psi2", {nt - 3: 0}))
+                  for position in range(4)]
+        run.sounding(model, nt, 2, 16, 20, codebook, directed=dict(enumerate(found)), checks=checks)
     return run
+
+
+def below_zero_tones(model, rng, nt, count):
+    """Tones whose last column 2 entry is slightly negative after column 1's rotations.
+
+    About one tone in a few hundred with entries of -1, 0 and 1 (before the
+    exponent shift) leaves that entry a few LSB below zero, which puts the
+    psi loop's operand in quadrant 3.
+    """
+    found = []
+    tries = 0
+    while len(found) < count:
+        tries += 1
+        if tries > 200000:
+            raise SystemExit("no tone with psi(%d,2) below 0 found" % nt)
+        chains = [[(rng.randrange(-1, 2), rng.randrange(-1, 2)) if rng.random() > 0.3 else (0, 0)
+                   for _k in range(8)] for _c in range(2)]
+        exponent, h = model["ingest"].normalize(chains, nt)
+        cfg = dict(nt=nt, nc=2, codebook=MU97)
+        v = model["math"].lane_math(h, exponent, cfg)["v"]
+        for key, _x, _y, result in model["angles"].tone_angles(v, cfg)["vectorings"]:
+            if key == ("psi", 1, nt - 1) and result["quadrant"] == 3:
+                found.append(chains)
+    return found
 
 
 def workload_run(model):
@@ -747,9 +795,11 @@ def main():
     check_hand_tables()
 
     sys.path.insert(0, os.path.abspath(args.model_dir))
+    import cbf_angles
     import cbf_ingest
+    import cbf_math
     import cbf_model
-    model = dict(ingest=cbf_ingest, issues=[])
+    model = dict(ingest=cbf_ingest, math=cbf_math, angles=cbf_angles, issues=[])
     os.makedirs(args.out, exist_ok=True)
 
     failures = []
