@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it.
 Each finding below was shown with a failing case. The table gives the fix that
 the design carries and the test or run that covers it. Bench runs are named
-as in :doc:`verification`.
+as in :doc:`verification`. Items R1 to R8 come from the first review, C1 to C3
+from a second review of the plan, and A1 to A5 from the review of the math
+stage's change of method, which was made in the same way after the change.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +109,40 @@ as in :doc:`verification`.
      - A vectoring of (0, 0) gives angle 0 and leaves its followers
        unchanged, without gain correction.
      - ``test=degenerate``, the angle unit test's zero-pair case
+   * - A1
+     - The specification names a Householder QR of H^H and a Jacobi step on
+       R. The math stage accumulates the Gram matrix H H^H and applies the
+       Jacobi step to it, so the design departs from the specification's
+       wording.
+     - serious (conformance)
+     - None in the design. Both methods give the same V and singular values,
+       and the change is stated in :doc:`specification` and
+       :doc:`math_stage`. It stays open until the specification's owner
+       accepts it.
+     - the math unit test's accuracy run against a floating-point SVD
+   * - A2
+     - H = [[2000, 1000], [1000, 516]] at Nt = 2: lambda2 came out 0 instead
+       of 163.4, so stream 2's SNR read 14 dB low.
+     - serious
+     - lambda2 is taken from the energy of column 1 over the squared norm of
+       its coefficients.
+     - directed case in the math unit test; the accuracy sweep at
+       sigma2/sigma1 = 2^-7 and 2^-8
+   * - A3
+     - Nt = 8 with rows 0 to 6 of column 0 at 12+12j each: every part was
+       below the threshold, so the degenerate rule zeroed rows that carry
+       the angle (1.56 degrees off).
+     - minor
+     - The rule tests the energy of the upper rows against one threshold.
+     - directed case in the math unit test
+   * - A4
+     - theta = 2theta >> 1 truncated where every quantization rounds half up.
+     - minor
+     - theta = (2theta + 1) >> 1.
+     - bit-exact unit test against the model
+   * - A5
+     - Column 1's error grows as about 2^-15.5 sigma1/sigma2 (1.65 degrees
+       at sigma2/sigma1 = 2^-8) before the rank-one rule takes over.
+     - minor
+     - None. The bound is stated in :doc:`math_stage`.
+     - the accuracy sweep of the math unit test

@@ -113,8 +113,8 @@ so the block delivers one tone every 128 cycles.
    step to G. Because R^H R = G, both give the same V and singular values,
    and the exact integer G loses nothing that the QR would keep. The change
    removes the square roots, reciprocals and reflector passes that made the
-   planned schedule count 225 to 290 cycles, and the stage now takes 217
-   cycles. It is a departure from the wording of the specification, listed
+   planned schedule count 225 to 290 cycles, and the stage now starts a
+   tone every 224 cycles. It is a departure from the wording of the specification, listed
    in :doc:`design_review` as item A1, and stands until it is accepted.
 
 Memories
