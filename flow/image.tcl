@@ -1,0 +1,11 @@
+# chebec_cbf layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_256x32} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(IMAGE_DEF)
+save_image -resolution 0.5 $::env(IMAGE_PNG)

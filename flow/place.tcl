@@ -1,0 +1,34 @@
+# chebec_cbf placement
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 2_floorplan
+read_sdc $::env(FLOW_SDC)
+set_wires
+source $::env(FLOW_DIR)/scan.tcl
+
+# Buffer every port
+# Sign-off wants a buffer between each switching port and the logic, and
+# repair keeps these buffers.
+buffer_ports
+
+# Place once for the scan order
+set density 0.65
+global_placement -density $density -skip_io
+stitch_scan_chains 16 1200 u_reset*
+
+# Place again with timing, now that the chains are wired
+global_placement -density $density -timing_driven -skip_initial_place
+estimate_parasitics -placement
+
+# Buffer high-fanout nets, scan_en among them, and legalize
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup on placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 3_place

@@ -1,0 +1,322 @@
+# chebec_cbf scan insertion
+
+# Swap every flop for its scan twin
+# SDFH stores the complement of its selected input and drives QN, exactly as
+# DFFHQN does for D, so the swap keeps the function with SE low.
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set lib_db [ord::get_db]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|SL)$} $name - size flavour]} continue
+    set twin [$lib_db findMaster SDFHx${size}_ASAP7_75t_L]
+    if {$twin eq "NULL"} { error "scan: no scan twin for $name" }
+
+    # Rebuild the instance, because swapMaster refuses masters with more pins
+    set inst_name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} { lappend nets $pin [[$inst findITerm $pin] getNet] }
+    $inst rename "${inst_name}_swapped"
+    set scan_flop [odb::dbInst_create $block $twin $inst_name]
+    odb::dbInst_destroy $inst
+    foreach {pin net} $nets {
+      if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  set left 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+      puts "scan: not swapped [$inst getName] ([$master getName])"
+      incr left
+    }
+  }
+  if {$left} { error "scan: $left flops have no scan twin" }
+  puts "scan: swapped $swapped flops"
+}
+
+# Trace a net back through buffers and inverters to its source
+proc scan_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return "port:[$bterm getName]" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} { return "inst:[$inst getName]" }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+  }
+  return ""
+}
+
+# Find the registers of the reset tree
+# The tree starts at the registers that match the pattern and goes on
+# through registers whose data comes straight from one of them.
+proc scan_reset_tree {reset_pattern} {
+  set block [ord::get_db_block]
+  set tree {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [string match $reset_pattern [$inst getName]]} {
+      dict set tree "inst:[$inst getName]" 1
+    }
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      set key "inst:[$inst getName]"
+      if {[dict exists $tree $key]} continue
+      if {[dict exists $tree [scan_source [[$inst findITerm D] getNet]]]} {
+        dict set tree $key 1
+        incr grown
+      }
+    }
+    if {!$grown} break
+  }
+  return $tree
+}
+
+# Tell whether a flop is reset
+# A flop counts as reset when the gate in front of its data pin reads the
+# reset tree, which is how synthesis leaves a written synchronous reset.
+proc scan_is_reset_flop {inst tree} {
+  if {[dict exists $tree "inst:[$inst getName]"]} { return 0 }
+  set data [[$inst findITerm D] getNet]
+  if {$data eq "NULL"} { return 0 }
+  foreach iterm [$data getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [dict exists $tree [scan_source [$input getNet]]]} { return 1 }
+    }
+  }
+  return 0
+}
+
+# Put a buffer behind a net and return the net that it drives
+proc scan_port_buffer {net name {driven ""}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_buffer"]
+  if {$driven eq ""} { set driven [odb::dbNet_create $block "${name}_buffered"] }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $driven
+  return $driven
+}
+
+# Stitch the chains by location
+# Flops are cut into equal slices along the strip and each slice is walked
+# in columns of alternating direction. Each chain ends on the reset flop
+# nearest its slice, so that scan_out is known after reset.
+proc stitch_scan_chains {chain_count max_length reset_pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tree [scan_reset_tree $reset_pattern]
+  puts "scan: [dict size $tree] registers in the reset tree"
+  set flops {}
+  set resets {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend flops [list $x $y $inst]
+    if {[scan_is_reset_flop $inst $tree]} { lappend resets [list $x $inst] }
+  }
+  set total [llength $flops]
+  puts "scan: $total flops, [llength $resets] of them reset"
+  # Stitch even when the chains come out too long, so that the layout goes on;
+  # the floorplan check then fails on the chain length.
+  if {$total > $chain_count * $max_length} {
+    puts "scan: warning, $total flops do not fit $chain_count chains of $max_length"
+  }
+  if {[llength $resets] < $chain_count} {
+    error "scan: only [llength $resets] reset flops for $chain_count chains"
+  }
+  set flops [lsort -real -index 0 $flops]
+
+  # Pick the end of each chain
+  set ends {}
+  set taken {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set centre [expr {([lindex $flops $first 0] + [lindex $flops $last 0]) / 2.0}]
+    set best ""
+    foreach candidate $resets {
+      lassign $candidate x inst
+      if {[dict exists $taken $inst]} continue
+      if {$best eq "" || abs($x - $centre) < $best_distance} {
+        set best $inst
+        set best_distance [expr {abs($x - $centre)}]
+      }
+    }
+    dict set taken $best 1
+    lappend ends $best
+  }
+
+  set column 5.0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set ranked {}
+    foreach flop [lrange $flops $first $last] {
+      lassign $flop x y inst
+      if {[dict exists $taken $inst]} continue
+      set band [expr {int(floor($x / $column))}]
+      set along [expr {$band % 2 ? -$y : $y}]
+      lappend ranked [list $band $along $inst]
+    }
+    set order [lmap flop [lsort -real -index 1 [lsort -integer -index 0 $ranked]] { lindex $flop 2 }]
+    set end_flop [lindex $ends $chain]
+    lappend order $end_flop
+    if {[llength $order] > $max_length} {
+      puts "scan: warning, chain $chain has [llength $order] flops, more than $max_length"
+    }
+
+    # Connect scan_in, the flops in turn and scan_out, each port through a buffer
+    # Sign-off wants a buffer between every switching port and the logic, and
+    # the ports had no loads yet when the flow buffered the others.
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $input connect $net
+    }
+    set net [scan_port_buffer $net "scan_in_$chain"]
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set old [$output getNet]
+    $output disconnect
+    if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+      set ties_only 1
+      foreach iterm [$old getITerms] {
+        if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} { set ties_only 0 }
+      }
+      if {$ties_only} { odb::dbNet_destroy $old }
+    }
+    set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+    $output connect $port_net
+    scan_port_buffer $net "scan_out_$chain" $port_net
+    puts "scan: chain $chain has [llength $order] flops and ends on [$end_flop getName]"
+  }
+
+  # Remove tie cells left without loads
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set used 1 }
+    }
+    if {!$used} { odb::dbInst_destroy $inst }
+  }
+}
+
+# Follow a chain from a net to the scan inputs it feeds
+# Repair may have put buffers or inverters on a chain, so each hop looks
+# through them.
+proc scan_next_flops {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {$current eq "NULL"} continue
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Order each chain by clock leaf
+# A hop between registers of one leaf buffer sees no skew, so after the
+# tree each chain visits every leaf cluster once, in the order in which the
+# placement walk first met it, and keeps its reset flop at the end.
+proc restitch_by_clock_leaf {chain_count} {
+  set block [ord::get_db_block]
+  set hops 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port_buffer [$block findInst "scan_in_${chain}_buffer"]
+    if {$port_buffer ne "NULL"} { set input_net [[$port_buffer findITerm Y] getNet] }
+    set order {}
+    set net $input_net
+    while 1 {
+      set next [scan_next_flops $net]
+      if {[llength $next] != 1} break
+      lappend order [lindex $next 0]
+      set net [[[lindex $next 0] findITerm QN] getNet]
+    }
+    if {[llength $order] < 2} { error "scan: chain $chain cannot be traced" }
+    set end_flop [lindex $order end]
+    set rank [dict create]
+    set keyed {}
+    set position 0
+    foreach inst [lrange $order 0 end-1] {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {![dict exists $rank $leaf]} { dict set rank $leaf [dict size $rank] }
+      lappend keyed [list [dict get $rank $leaf] $position $inst]
+      incr position
+    }
+    set order [lmap item [lsort -integer -index 0 $keyed] { lindex $item 2 }]
+    lappend order $end_flop
+    set net $input_net
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    incr hops [dict size $rank]
+    puts "scan: chain $chain now visits [dict size $rank] clock leaves"
+  }
+
+  # Remove buffers and inverters that no longer drive anything
+  set removed 0
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} { lappend dead $inst }
+      }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} { $iterm disconnect; odb::dbNet_destroy $net }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "scan: removed $removed buffers left without loads"
+}
