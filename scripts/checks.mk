@@ -1,0 +1,50 @@
+# Project checks on the synthesized and routed design
+
+BUILD ?= build
+FLOW_BUILD ?= $(BUILD)/flow
+RTL ?= $(sort $(wildcard rtl/*.v))
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_TIMEOUT := timeout 900
+CHECK_ROUTED_DB ?= $(FLOW_BUILD)/5_route.odb
+CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/chebec_cbf.v
+CHECK_ROUTED_NETLIST := $(CHECKS)/routed/chebec_cbf.v
+EQUIV_NETLIST ?= $(CHECK_ROUTED_NETLIST)
+
+.PHONY: checks scan-sim reset-sim slvt loop-slack equiv
+
+checks: scan-sim reset-sim slvt loop-slack equiv
+
+# Routed netlist without physical cells
+$(CHECK_ROUTED_NETLIST): $(CHECK_ROUTED_DB) scripts/scan_shift/write_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_OUT=$(@D) $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/scan_shift/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+
+# Scan shift through every chain
+scan-sim: $(CHECK_ROUTED_DB) scripts/scan_shift/scan_shift_tb.v
+	tools/scan_sim.sh $< $(CHECKS)/scan
+
+# Four-state reset on the RTL and both netlists
+reset-sim: $(RTL) $(CHECK_SYNTH_NETLIST) $(CHECK_ROUTED_NETLIST) scripts/reset_sim/reset_sim_tb.v
+	tools/reset_sim.sh $(CHECKS)/reset/rtl rtl
+	tools/reset_sim.sh $(CHECKS)/reset/synth $(CHECK_SYNTH_NETLIST)
+	tools/reset_sim.sh $(CHECKS)/reset/routed $(CHECK_ROUTED_NETLIST)
+
+# SLVT share of the routed cells
+slvt: $(CHECK_ROUTED_DB)
+	@mkdir -p $(CHECKS)
+	@CHECK_DB=$< $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/slvt_share.tcl > $(CHECKS)/slvt.log 2>&1; status=$$?; \
+	  grep -E "^(database|cells|SLVT)" $(CHECKS)/slvt.log; \
+	  [ $$status -eq 0 ] && grep -q "^SLVT PASS" $(CHECKS)/slvt.log || { echo "slvt: failed (exit $$status), see $(CHECKS)/slvt.log"; exit 1; }
+
+# Slack of the vectoring loops, slow corner, extracted
+loop-slack: $(CHECK_ROUTED_DB) constraints/chebec_cbf_func.sdc
+	@mkdir -p $(CHECKS)
+	@CHECK_DB=$< CHECK_SDC=constraints/chebec_cbf_func.sdc LANES=$(LANES) \
+	  $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/loop_slack.tcl > $(CHECKS)/loop_slack.log 2>&1; status=$$?; \
+	  grep -E "^(lanes|extracting|lane|LOOP)" $(CHECKS)/loop_slack.log; \
+	  [ $$status -eq 0 ] && grep -q "^LOOP SLACK PASS" $(CHECKS)/loop_slack.log || { echo "loop-slack: failed (exit $$status), see $(CHECKS)/loop_slack.log"; exit 1; }
+
+# Equivalence of the last netlist with the RTL
+equiv: $(EQUIV_NETLIST) $(RTL)
+	tools/equiv.sh $< $(CHECKS)/equiv
