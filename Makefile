@@ -159,3 +159,23 @@ flow: place report check-floorplan image cts report-cts check-cts route report-r
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(STAMPS)
+
+# Project checks and hand-off views
+# The final database is the routed one; 6_final.def is its copy for the stream.
+include scripts/checks.mk
+VIEWS_DB := $(FLOW_BUILD)/5_route.odb
+include scripts/views.mk
+
+.PHONY: check-closure test signoff
+
+# Slack and router markers of the routed design against the pending list
+check-closure: $(FLOW_BUILD)/reports/5_route_summary.txt
+	python3 scripts/check_closure.py --reports $(FLOW_BUILD)/reports
+
+# Landing checks, as continuous integration runs them
+test:
+	bash tests/ci.sh
+
+# Whole sign-off of the final layout and the project's own checks
+signoff: final checks check-closure
+	signoff run signoff/chebec_cbf.toml --out $(BUILD)/signoff/chebec_cbf
