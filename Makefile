@@ -179,3 +179,7 @@ test:
 # Whole sign-off of the final layout and the project's own checks
 signoff: final checks check-closure
 	signoff run signoff/chebec_cbf.toml --out $(BUILD)/signoff/chebec_cbf
+
+# Picture of the routed layout for the README
+doc/images/chebec_cbf_layout.png: $(FLOW_BUILD)/6_final.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.8 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image_final.log 2>&1

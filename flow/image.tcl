@@ -8,4 +8,9 @@ foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_256x32} {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(IMAGE_DEF)
-save_image -resolution 0.5 $::env(IMAGE_PNG)
+# Draw at IMAGE_RESOLUTION um per pixel, 0.5 unless given
+set resolution 0.5
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_PNG)
