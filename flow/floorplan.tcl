@@ -78,7 +78,21 @@ foreach pass {1 2} {
   set tap_area_total [expr {$rows * ($core_width / (2.0 * $tap_distance) + 2) * $tap_area}]
 }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_area_total]
-puts [format "floorplan: core %.3f x %.3f um, %d rows of %d sites" $core_width $core_height $rows $sites]
+puts [format "floorplan: 63%% of this netlist asks for a core of %.3f x %.3f um" $core_width $core_height]
+
+# Keep the outline frozen at RTL freeze
+# The frozen scan netlist (12,859.6 um2 of cells, 28,728.0 um2 of macros and
+# about 171 um2 of taps) gave this core at 63%. The outline no longer follows
+# the netlist, so the block's LEF stays fixed for the chip.
+set rows 477
+set sites 9540
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
+set frozen_utilization [expr {($cell_area + $macro_area + $tap_area_total) / ($core_width * $core_height)}]
+puts [format "floorplan: frozen core %.3f x %.3f um, %d rows of %d sites, %.1f%% of it asked for now" $core_width $core_height $rows $sites [expr {100 * $frozen_utilization}]]
+if {$frozen_utilization > 0.70} {
+  error [format "floorplan: the netlist needs %.1f%% of the frozen core, over the 70%% that leaves room for the tree and repair" [expr {100 * $frozen_utilization}]]
+}
 
 # Pick the south margin that puts the macros flush on the M4 grid
 # Macro pins are on M4, so a macro's origin must stay on the M4 track pitch

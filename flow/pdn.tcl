@@ -37,11 +37,13 @@ for {set i 0} {$i < [llength $row]} {incr i} {
   }
 }
 
-# Fill the rest so that pairs stand at most 60 um apart
+# Fill the rest so that pairs stand at most 30 um apart
+# The strip's rails reach M9 only where a pair crosses them, and with pairs
+# 60 um apart the static drop on the thin M1 and M2 rails read 4.1%.
 set strap_width 1.6
 set strap_spacing 1.6
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
-set largest_gap 60.0
+set largest_gap 30.0
 set centres [lsort -real $centres]
 set anchors $centres
 if {[lindex $anchors 0] - $core_left > $largest_gap / 2} {
