@@ -131,7 +131,7 @@ Held vectorings
 When x or y of the operand is zero, the vector lies on an axis and its angle is
 exactly q pi/2. The loop and its followers then hold their loaded values for
 the 12 iteration cycles, and the gain correction is skipped because nothing
-picked up the gain. The operand (0, 0) is the zero vector of the contract. It
+picked up the gain. The operand (0, 0) is the zero vector of the second review's rule (C3). It
 takes q = 0, so it gives angle 0 and leaves the followers unchanged. Every
 vectoring takes the same number of cycles whether it holds or not.
 

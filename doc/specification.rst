@@ -248,9 +248,30 @@ long edge and the MAC on the south long edge.
      - about 502 x 126 um
 
 The 84 um tall macros stand in one row flush with the north core edge, which
-leaves a strip of about 42 um along the south edge for the logic. The floorplan
-script computes every coordinate from the measured areas and finds the macros
-and pins by query.
+leaves a strip of about 45 um along the south edge for the logic. The floorplan
+script finds the macros and pins by query and computes every coordinate from
+the outline.
+
+The outline was fixed at RTL freeze (commit ``1ac0b19``, the last change of
+the RTL) from the frozen scan netlist, and the floorplan script now keeps it
+whatever the netlist asks for.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Standard-cell area of the frozen netlist (before placement)
+     - 12,859.6 um2
+   * - Macro area
+     - 28,728.0 um2
+   * - Taps
+     - about 171 um2
+   * - Core at 63%, 477 rows of 9,540 sites
+     - 515.16 x 128.79 um
+   * - Die, with 1.08 um margins (south margin 2.97 um)
+     - 517.32 x 132.84 um, 68,720.8 um2
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +303,9 @@ between them is too short for taps, or the gap gets a placement blockage.
 
 The power grid has M1 and M2 rails, a mesh of M8 (horizontal) and M9
 (vertical) straps whose M9 straps are the block's supply pins, via stacks
-between them, and macro grids that reach the macros' M4 supply pins. M9 pairs
-stand at most about 60 um apart, and one VDD and VSS pair is centred on each
-macro pin channel and each pocket beside a small macro, because the rails
-there are boxed in by macros and no other strap reaches them.
+between them, and macro grids that reach the macros' M4 supply pins. One VDD
+and VSS pair is centred on each macro pin channel and each pocket beside a
+small macro, because the rails there are boxed in by macros and no other
+strap reaches them. The other pairs fill the length so that no two stand more
+than 30 um apart. The plan's 60 um left a static drop of 4.1% on the 18 nm
+rails of the strip (``runs/signoff_first.rst``).

@@ -43,7 +43,7 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - +48.7
      - 0
      - +11.5
-     - 0
+     - not recorded
      - 0
      - 97,500
      - :doc:`route_first`
@@ -52,7 +52,7 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - +14.9
      - 0
      - +11.7
-     - 0
+     - not recorded
      - 0
      - 103,163
      - :doc:`route_first`
@@ -61,9 +61,25 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - +15.8
      - 0
      - +11.5
-     - 0
+     - not recorded
      - 0
      - 104,480
      - :doc:`signoff_first`
+   * - 08:50
+     - GDS
+     - +17.6
+     - 0
+     - +10.4
+     - 2,985
+     - 0
+     - 106,487
+     - :doc:`signoff_final`
 
 The lane count comes from :doc:`trial_synthesis`.
+
+Global routing of the 08:50 run left 2,985 tracks of overflow in 2,090
+gcells, nearly all horizontal and in the strip between x = 120 and 195 um,
+under the channel buffer's middle. Detailed routing still converged with no
+marker, but the strip is crowded there, and the overflow was not brought to
+zero before detailed routing. The overflow of the earlier routed runs was not
+recorded.

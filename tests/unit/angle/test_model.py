@@ -30,7 +30,7 @@ def bound(magnitude):
 
 
 def random_tone(rng, nt, nc):
-    """Random unitary columns in the contract format (last row real)."""
+    """Random unitary columns in the math stage's output format (last row real)."""
     z = rng.normal(size=(nt, nt)) + 1j * rng.normal(size=(nt, nt))
     q, _ = np.linalg.qr(z)
     q = q[:, :nc]

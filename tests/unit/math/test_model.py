@@ -47,7 +47,7 @@ def model_columns(v, nt, nc):
 
 
 def check_guarantees(v, nt, nc, lambda1, lambda2):
-    """Contract properties of one result; returns a list of faults."""
+    """Output guarantees of one result; returns a list of faults."""
     faults = []
     last = nt - 1
     for k in range(8):
