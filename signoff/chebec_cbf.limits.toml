@@ -72,3 +72,9 @@ load_ff = 3
 figure = "lane_cycles_per_tone"
 value = "bench_cycles_per_tone * bench_lanes"
 max = 256
+
+# Outline frozen at RTL freeze: core 515.16 x 128.79 um from 63% utilization
+# of the frozen netlist, die 517.32 x 132.84 um.
+[[goal]]
+figure = "die_area_um2"
+max = 68721
