@@ -6,6 +6,8 @@ THREADS ?= 8
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = SYNTH_THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT)
+# Print the cell and register count line of a synthesis log
+SYNTH_COUNTS = grep -h "FLOW-040"
 
 # Layout, from floorplan to routing
 PNR := laypnr
