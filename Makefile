@@ -41,7 +41,7 @@ $(STAMPS)/synth.sum: $(RTL) FORCE
 $(NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	SYNTH_SDC=constraints/chebec_cbf_func.sdc $(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@$(SYNTH_COUNTS) $(SYNTH_DIR)/synth.log
 
 synth: $(NETLIST)
 
@@ -49,7 +49,7 @@ synth: $(NETLIST)
 synth-lanes: $(RTL)
 	@for lanes in $(LANE_COUNTS); do \
 	  SYNTH_SDC=constraints/chebec_cbf_func.sdc $(SYNTH_RUN) $(SYNTH_DIR)/lanes_$$lanes $$lanes $(RTL) > $(SYNTH_DIR)/lanes_$$lanes.log 2>&1 || exit 1; \
-	  echo "LANES=$$lanes $$(grep -h FLOW-040 $(SYNTH_DIR)/lanes_$$lanes.log)"; \
+	  echo "LANES=$$lanes $$($(SYNTH_COUNTS) $(SYNTH_DIR)/lanes_$$lanes.log)"; \
 	done
 
 # Floorplan, scan swap and power grid
