@@ -82,7 +82,8 @@ foreach row_object [$block getRows] {
 }
 set clearance 3.0
 set m8_pitch 10.8
-set m8_offset [expr {$rows_top + $clearance - $core_bottom}]
+# An add_pdn_stripe offset places the centre of the first strap, not its edge.
+set m8_offset [expr {$rows_top + $clearance + $strap_width / 2.0 - $core_bottom}]
 set m8_room [expr {$core_top - 0.27 - $clearance - $rows_top - $clearance}]
 set m8_count [expr {int(floor(($m8_room - $pair_width) / $m8_pitch)) + 1}]
 if {$m8_count < 1} { error "pdn: no room for M8 straps above the rows" }
@@ -90,8 +91,13 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing 
   -offset [format %.3f $m8_offset] -number_of_straps $m8_count
 
 # Place the M9 pairs
+# Offset the first strap's centre by half a pair less half a strap, so that
+# the pair stands centred and a pin-channel pair keeps both straps over the
+# rails, which begin a halo's width east of the macro. With the edge taken
+# for the centre, the west strap overhung the rail ends by 0.1 um and lost
+# its via stacks on two rails in three there.
 foreach centre $pairs {
-  set offset [expr {$centre - $core_left - $pair_width / 2.0}]
+  set offset [expr {$centre - $core_left - $pair_width / 2.0 + $strap_width / 2.0}]
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
     -pitch [expr {$core_right - $core_left}] -offset [format %.3f $offset] -number_of_straps 1
 }

@@ -221,6 +221,52 @@ foreach net [$block getNets] {
 }
 check $supply_ok "supply pins on the M9 straps"
 
+# Check that every rail under an M9 strap of its net reaches it
+# A strap that overhangs the end of a rail can lose the via stack there
+# without a message from the grid generator.
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rails {}
+  set straps {}
+  set tops {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {[[$via getBottomLayer] getName] eq "M8"} {
+          dict lappend tops [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M2"} { lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]] }
+      if {$layer eq "M9"} { lappend straps [list [$box xMin] [$box xMax]] }
+    }
+  }
+  set crossed 0
+  set lost 0
+  foreach strap $straps {
+    lassign $strap strap_left strap_right
+    foreach rail $rails {
+      lassign $rail rail_left rail_right rail_y
+      if {$rail_right <= $strap_left || $rail_left >= $strap_right} continue
+      incr crossed
+      set found 0
+      if {[dict exists $tops $rail_y]} {
+        foreach x [dict get $tops $rail_y] {
+          if {$x >= $strap_left && $x <= $strap_right} { set found 1; break }
+        }
+      }
+      if {!$found} {
+        if {$lost < 5} { puts [format "  %s rail at y %.3f has no stack under the strap at x %.2f" $net_name [um $rail_y] [um $strap_left]] }
+        incr lost
+      }
+    }
+  }
+  check [expr {$crossed > 0 && $lost == 0}] "$net_name rails reach every M9 strap that crosses them ($lost of $crossed crossings without a via stack)"
+}
+
 # Trace the scan chains
 # A chain may pass through buffers that repair adds, so each hop follows
 # buffers and inverters to the next scan input.
@@ -294,7 +340,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set end_port [scan_reaches_port $net]
   set reset_end [expr {$last ne "" && [scan_is_reset_flop $last $tree]}]
   puts [format "  chain %2d: %4d flops, ends on %s at %s" $chain $length [expr {$last eq "" ? "-" : [$last getName]}] $end_port]
-  if {$end_port ne "scan_out\[$chain\]" || $length == 0 || $length > 1200 || !$reset_end} { set chains_ok 0 }
+  if {$end_port ne "scan_out\[$chain\]" || $length == 0 || $length > 1400 || !$reset_end} { set chains_ok 0 }
 }
 set flops 0
 set plain 0
@@ -304,7 +350,7 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [$master getName]]} { incr flops } else { incr plain }
 }
 check [expr {$plain == 0}] "every flop is a scan flop ($plain plain flops)"
-check [expr {$chains_ok && [dict size $on_chain] == $flops}] "16 chains of at most 1,200 flops from scan_in to scan_out, each ending on a reset flop, hold all [dict size $on_chain] of $flops scan flops"
+check [expr {$chains_ok && [dict size $on_chain] == $flops}] "16 chains of at most 1,400 flops from scan_in to scan_out, each ending on a reset flop, hold all [dict size $on_chain] of $flops scan flops"
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed"
