@@ -33,31 +33,48 @@ module cbf_ingest (
 
     genvar k;
 
-    // Input queue and ch_ready, on the free-running clock
+    // Port register, input queue and ch_ready, on the free-running clock
 
-    reg         input_type [0:1];
-    reg [191:0] input_data [0:1];
-    reg         input_write_ptr;
-    reg         input_read_ptr;
+    // Capture ch_type and ch_data every cycle without an enable, so the
+    // port inputs drive nothing but flop D pins.
+    reg         port_valid;
+    reg         port_type;
+    reg [191:0] port_data;
+
+    always @(posedge clk) begin
+        port_valid <= ch_valid & ch_ready;
+        port_type <= ch_type;
+        port_data <= ch_data;
+    end
+
+    reg         input_type [0:2];
+    reg [191:0] input_data [0:2];
+    reg [1:0]   input_write_ptr;
+    reg [1:0]   input_read_ptr;
     reg [1:0]   input_count;
     reg         awake;
     wire        input_pop;
 
-    wire input_push = ch_valid & ch_ready;
+    wire input_push = port_valid;
     wire input_valid = input_count != 2'd0;
     wire [1:0] input_count_next = input_count + {1'b0, input_push} - {1'b0, input_pop};
-    wire beat_type = input_type[input_read_ptr];
-    wire [191:0] beat_data = input_data[input_read_ptr];
+    wire read_last = input_read_ptr == 2'd2;
+    wire beat_type = read_last ? input_type[2] : input_type[{1'b0, input_read_ptr[0]}];
+    wire [191:0] beat_data = read_last ? input_data[2] : input_data[{1'b0, input_read_ptr[0]}];
 
     always @(posedge clk) begin
         if (rst) begin
-            input_write_ptr <= 1'b0;
-            input_read_ptr <= 1'b0;
+            input_write_ptr <= 2'd0;
+            input_read_ptr <= 2'd0;
             input_count <= 2'd0;
             awake <= 1'b0;
         end else begin
-            input_write_ptr <= input_write_ptr ^ input_push;
-            input_read_ptr <= input_read_ptr ^ input_pop;
+            if (input_push) begin
+                input_write_ptr <= (input_write_ptr == 2'd2) ? 2'd0 : input_write_ptr + 2'd1;
+            end
+            if (input_pop) begin
+                input_read_ptr <= (input_read_ptr == 2'd2) ? 2'd0 : input_read_ptr + 2'd1;
+            end
             input_count <= input_count_next;
             awake <= 1'b1;
         end
@@ -65,17 +82,22 @@ module cbf_ingest (
 
     always @(posedge clk) begin
         if (input_push) begin
-            input_type[input_write_ptr] <= ch_type;
-            input_data[input_write_ptr] <= ch_data;
+            input_type[input_write_ptr] <= port_type;
+            input_data[input_write_ptr] <= port_data;
         end
     end
+
+    // Count the beat in the port register and the one that may move at
+    // this edge as queued, because ch_valid is seen only once registered.
+    // Three entries then take a beat per cycle without a gap.
+    wire [2:0] input_claimed = {1'b0, input_count_next} + {2'd0, ch_ready};
 
     // Open the port one edge after the unit leaves reset
     always @(posedge clk) begin
         if (rst_port) begin
             ch_ready <= 1'b0;
         end else begin
-            ch_ready <= awake & ~rst & (input_count_next != 2'd2);
+            ch_ready <= awake & ~rst & (input_claimed <= 3'd2);
         end
     end
 
