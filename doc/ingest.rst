@@ -14,10 +14,19 @@ which two requests meet. The reference model of this part is
 Ingest
 ------
 
-The channel port is registered into a two-entry input queue. ``ch_ready``
-comes from a flip-flop that is set when the queue will have a free entry at
-the next edge, so the port takes one beat per cycle while the parser keeps
-up. The parser takes one beat per cycle from the queue.
+Every input of the channel port goes straight into the port register, so no
+port input drives an enable, a select or any logic with fan-out inside the
+block. The register takes ``ch_type`` and ``ch_data`` at every edge, and its
+valid flag takes ``ch_valid`` ANDed with ``ch_ready``. At the next edge a
+valid beat moves into a three-entry input queue, from which the parser takes
+one beat per cycle. A beat that moves on the port at edge n can thus be
+taken by the parser at edge n+2 at the earliest.
+
+``ch_ready`` comes from a flip-flop. It is set when the queue keeps a free
+entry after counting both the beat in the port register and the beat that
+may move at the current edge, because ``ch_valid`` is known only once it is
+registered. With three entries the port takes one beat per cycle for as
+long as the parser keeps up.
 
 A configuration beat is decoded as :doc:`interface` describes. It is valid
 when ``nt`` is 2 to 8, ``nc`` is 1 or 2 and ``bw`` is 0 to 4. Bits outside
@@ -143,11 +152,24 @@ Read pipeline
    * - a+1
      - The macro is read.
    * - a+2
-     - The wrapper's output register takes the read data.
+     - The wrapper's output register takes the read data. The bank select
+       register takes a one-hot code of the beat's macro, or no macro on
+       beat 3.
    * - a+3
-     - The bank mux result enters the bus register in the middle of the
-       strip, which drives ``load_valid``, ``load_beat`` and ``load_data`` of
-       every lane. The lane samples the beat at edge a+4.
+     - Banks 0 to 5 are reduced by an AND-OR mux into the west register,
+       and banks 6 to 11 into the east register. The exponent byte of the
+       slot is registered.
+   * - a+4
+     - The bus register, where the two halves meet, takes the west or the
+       east register, or the meta word on beat 3. It drives ``load_valid``,
+       ``load_beat`` and ``load_data`` of every lane. The lane samples the
+       beat at edge a+5.
+
+The macros stand in bank order along the row, so each half's mux can sit
+beside its own six macros and only the 256 wires of the two half registers
+run to the middle of the strip. Both selects come from registers, because
+each select bit fans out to 128 AND gates. ``load_data`` is zero in a cycle
+in which no ``load_valid`` is high.
 
 With lanes 70 um apart, two west and two east of ingest, the longest hop from
 the bus register is about 140 um, so the bus needs no midpoint register. Each
@@ -252,11 +274,11 @@ behind it.
      - math stage, angle stage, output queue (two records)
      - a beat for the lane in the read pipeline, or a tone held in the lane
 
-The input queue, ``ch_ready`` and the configuration queue of ingest stay on
-the free-running clock, because the port and the dispatcher use them in any
-cycle. Each lane counts its tones from beat 0 to the output handshake on the
+The port register, the input queue, ``ch_ready`` and the configuration
+queue of ingest stay on the free-running clock, because the port and the
+dispatcher use them in any cycle. Each lane counts its tones from beat 0 to the output handshake on the
 free-running clock, and the dispatcher raises the lane's wake signal from
-the cycle it issues beat 0, three edges before the beat reaches the lane.
+the cycle it issues beat 0, four edges before the beat reaches the lane.
 
 Unit test
 ---------
@@ -332,31 +354,31 @@ figure).
    * - bandwidths
      - 2, 4, 5
      - 2,419
-     - 72,136
-     - 46, 4, 4
+     - 72,138
+     - 42, 4, 4
      - 5, 3, 3
      - 0
      - pass
    * - antennas
      - 4
      - 868
-     - 48,984
-     - 86
+     - 49,187
+     - 45
      - 232
      - 0
      - pass
    * - early
      - 4
      - 213
-     - 4,228
-     - 5
+     - 4,230
+     - 4
      - 4
      - 0
      - pass
    * - malformed
      - 4
      - 42
-     - 2,695
+     - 2,697
      - 0
      - 3
      - 0
@@ -364,15 +386,15 @@ figure).
    * - ring_full
      - 4, 2
      - 2,248
-     - 135,725 and 268,837
-     - 195, 76
+     - 136,281 and 269,955
+     - 205, 75
      - 1,024
-     - 35,742 and 77,654
+     - 35,919 and 78,003
      - pass
    * - long_gaps
      - 4
      - 181
-     - 353,295
+     - 353,297
      - 0
      - 3
      - 0
@@ -380,25 +402,25 @@ figure).
    * - queue_full
      - 4
      - 224
-     - 114,805
-     - 11
+     - 114,860
+     - 12
      - 68
      - 0
      - pass
    * - reset
      - 4, 5
      - 303
-     - 11,929 and 11,061
-     - 22, 22
+     - 11,908 and 11,075
+     - 17, 18
      - 48, 41
      - 0
      - pass
 
-In the same run a configuration waited for the queue for 97,810 cycles in
-queue_full, ingest was gated off for 349,543 of the 353,295 cycles of
+In the same run a configuration waited for the queue for 97,858 cycles in
+queue_full, ingest was gated off for 349,545 of the 353,297 cycles of
 long_gaps, and 92 slots were read there before their exponent word was
 complete. The lane run (94 tones through the math and angle stages, with the
-lane gate closed for 1,425 cycles) and the register slice run (90,144
+lane gate closed for 460 cycles) and the register slice run (90,144
 records) passed. With ``--corrupt`` the early case fails on the flipped tone.
 A copy of ingest that lets slot 4j start with up to 1,023 slots in use, so
 against the previous pass's unread exponents, fails ring_full at 2 and 4

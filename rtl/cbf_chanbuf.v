@@ -158,64 +158,118 @@ module cbf_chanbuf #(
 
     // Read pipeline, aligned with the wrapper latency
 
-    reg [1:0]  stage_valid;
-    reg [1:0]  stage_beat  [0:1];
+    reg [2:0]  stage_valid;
+    reg [1:0]  stage_beat  [0:2];
     reg [1:0]  stage_group [0:1];
-    reg [1:0]  stage_byte  [0:1];
-    reg [2:0]  stage_lane  [0:1];
-    reg [21:0] stage_meta  [0:1];
+    reg [2:0]  stage_lane  [0:2];
+    reg [21:0] stage_meta  [0:2];
+    reg [7:0]  stage_exponent;
 
     always @(posedge clk) begin
         if (rst) begin
-            stage_valid <= 2'd0;
+            stage_valid <= 3'd0;
         end else begin
-            stage_valid <= {stage_valid[0], issue_valid};
+            stage_valid <= {stage_valid[1:0], issue_valid};
         end
     end
 
     always @(posedge clk) begin
         stage_beat[0] <= issue_beat;
         stage_group[0] <= issue_group;
-        stage_byte[0] <= issue_slot[1:0];
         stage_lane[0] <= issue_lane;
         stage_meta[0] <= issue_meta;
         stage_beat[1] <= stage_beat[0];
         stage_group[1] <= stage_group[0];
-        stage_byte[1] <= stage_byte[0];
         stage_lane[1] <= stage_lane[0];
         stage_meta[1] <= stage_meta[0];
+        stage_beat[2] <= stage_beat[1];
+        stage_lane[2] <= stage_lane[1];
+        stage_meta[2] <= stage_meta[1];
+        // The slot's bank group is also its byte in the exponent word
+        stage_exponent <= exponent_rdata[8*stage_group[1]+:8];
     end
 
-    // Bank mux
-    wire [1:0] read_beat = stage_beat[1];
-    wire [1:0] read_group = stage_group[1];
-    wire [3:0] read_macro = {read_group, 2'b00} - {2'b00, read_group} + {2'b00, read_beat};
-    wire [7:0] read_exponent = exponent_rdata[8*stage_byte[1]+:8];
-    wire [31:0] read_meta = {2'b00, stage_meta[1], read_exponent};
+    // Bank select, decoded a cycle ahead
+    reg  [11:0]       bank_select;
+    wire [11:0]       bank_hit;
+    wire [12*128-1:0] bank_masked;
 
-    reg [127:0] bank_data;
+    generate
+        for (m = 0; m < 12; m = m + 1) begin : g_select
+            localparam integer WORD = m % 3;
+            localparam integer GROUP = m / 3;
+            assign bank_hit[m] = stage_valid[0] & (stage_beat[0] == WORD[1:0]) & (stage_group[0] == GROUP[1:0]);
+            assign bank_masked[128*m+127:128*m] = data_rdata[128*m+127:128*m] & {128{bank_select[m]}};
+        end
+    endgenerate
 
-    always @(*) begin
-        bank_data = data_rdata[128*read_macro+:128];
-        if (read_beat == 2'd3) begin
-            bank_data = {96'd0, read_meta};
+    always @(posedge clk) begin
+        if (rst) begin
+            bank_select <= 12'd0;
+        end else begin
+            bank_select <= bank_hit;
         end
     end
 
-    // Bus register at the middle of the strip
+    // West and east bank muxes
+    // Banks 0 to 5 and banks 6 to 11 are reduced separately along the row,
+    // so only the two 128-bit results cross to the middle of the strip.
+    wire [127:0] west_mux = bank_masked[127:0] |
+                            bank_masked[255:128] |
+                            bank_masked[383:256] |
+                            bank_masked[511:384] |
+                            bank_masked[639:512] |
+                            bank_masked[767:640];
+    wire [127:0] east_mux = bank_masked[895:768] |
+                            bank_masked[1023:896] |
+                            bank_masked[1151:1024] |
+                            bank_masked[1279:1152] |
+                            bank_masked[1407:1280] |
+                            bank_masked[1535:1408];
+
+    reg [127:0] west_data;
+    reg [127:0] east_data;
+
+    always @(posedge clk) begin
+        west_data <= west_mux;
+        east_data <= east_mux;
+    end
+
+    // Half select, a cycle behind the bank select
+    reg half_west;
+    reg half_east;
+    reg half_meta;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            half_west <= 1'b0;
+            half_east <= 1'b0;
+            half_meta <= 1'b0;
+        end else begin
+            half_west <= |bank_select[5:0];
+            half_east <= |bank_select[11:6];
+            half_meta <= stage_valid[1] & (stage_beat[1] == 2'd3);
+        end
+    end
+
+    // Bus register where the halves meet
+    wire [31:0] read_meta = {2'b00, stage_meta[2], stage_exponent};
+
     always @(posedge clk) begin
         if (rst) begin
             load_valid <= {LANES{1'b0}};
         end else begin
             for (i = 0; i < LANES; i = i + 1) begin
-                load_valid[i] <= stage_valid[1] & (stage_lane[1] == i[2:0]);
+                load_valid[i] <= stage_valid[2] & (stage_lane[2] == i[2:0]);
             end
         end
     end
 
     always @(posedge clk) begin
-        load_beat <= read_beat;
-        load_data <= bank_data;
+        load_beat <= stage_beat[2];
+        load_data <= (west_data & {128{half_west}}) |
+                     (east_data & {128{half_east}}) |
+                     ({96'd0, read_meta} & {128{half_meta}});
     end
 
     // Wake each lane's clock gate while a beat is on its way
@@ -225,6 +279,7 @@ module cbf_chanbuf #(
             assign lane_wake[m] = (issue_valid & (issue_lane == LANE)) |
                                   (stage_valid[0] & (stage_lane[0] == LANE)) |
                                   (stage_valid[1] & (stage_lane[1] == LANE)) |
+                                  (stage_valid[2] & (stage_lane[2] == LANE)) |
                                   load_valid[m];
         end
     endgenerate
