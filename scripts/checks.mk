@@ -11,9 +11,9 @@ CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/chebec_cbf.v
 CHECK_ROUTED_NETLIST := $(CHECKS)/routed/chebec_cbf.v
 EQUIV_NETLIST ?= $(CHECK_ROUTED_NETLIST)
 
-.PHONY: checks scan-sim reset-sim slvt loop-slack equiv
+.PHONY: checks scan-sim reset-sim slvt loop-slack clock-tree equiv
 
-checks: scan-sim reset-sim slvt loop-slack equiv
+checks: scan-sim reset-sim slvt loop-slack clock-tree equiv
 
 # Routed netlist without physical cells
 $(CHECK_ROUTED_NETLIST): $(CHECK_ROUTED_DB) scripts/scan_shift/write_netlist.tcl
@@ -48,3 +48,14 @@ loop-slack: $(CHECK_ROUTED_DB) constraints/chebec_cbf_func.sdc
 # Equivalence of the last netlist with the RTL
 equiv: $(EQUIV_NETLIST) $(RTL)
 	tools/equiv.sh $< $(CHECKS)/equiv
+
+# Clock arrival by register group at both corners, extracted
+clock-tree: $(CHECK_ROUTED_DB) constraints/chebec_cbf_func.sdc
+	@mkdir -p $(CHECKS)
+	@for corner in slow fast; do \
+	  log=$(CHECKS)/clock_tree_$$corner.log; \
+	  CHECK_DB=$< CHECK_SDC=constraints/chebec_cbf_func.sdc CHECK_CORNER=$$corner LANES=$(LANES) \
+	    $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^(database|corner|tree|extracting|skew|group|unit|port|gate|macro|registers|CLOCK)" $$log; \
+	  [ $$status -eq 0 ] && grep -q "^CLOCK TREE PASS" $$log || { echo "clock-tree: $$corner corner failed (exit $$status), see $$log"; exit 1; }; \
+	done
