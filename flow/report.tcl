@@ -39,7 +39,13 @@ puts $summary [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts slvt] / [
 puts $summary [format "cell_area_um2 %.1f" [dict get $counts area]]
 
 # Time each mode at each corner
+# Read each mode's constraints again once the parasitics are in
+# The port budgets count from the register picked as the mean clock arrival
+# when the constraints are read, so reading them on bare wires picked one
+# 34 ps early and made the port paths look that much better than at sign-off.
 foreach mode {func shift} {
+  read_sdc $::env(FLOW_CONSTRAINTS)/chebec_cbf_$mode.sdc
+  parasitics $stage
   read_sdc $::env(FLOW_CONSTRAINTS)/chebec_cbf_$mode.sdc
   parasitics $stage
   foreach corner {slow fast} {

@@ -10,6 +10,10 @@ set_wires
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
+
+# Pick the mean clock arrival again on routed estimates
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -29,6 +33,8 @@ detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 0
 # Repair on extracted wires
 # Routed clock wires differ from the estimate, so hold is mended again on
 # the extraction, and the router patches what it changed.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(FLOW_SDC)
 repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 save_stage 5_route

@@ -41,6 +41,7 @@ proc load_stage {name} {
 # starts on M2, and clock nets keep to M4 and above.
 proc set_wires {} {
   source $::platform/setRC.tcl
+  source $::env(FLOW_DIR)/via_resistance.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 

@@ -37,6 +37,7 @@ set_propagated_clock [all_clocks]
 
 # Extract the routed wires
 source $platform/setRC.tcl
+source $::env(FLOW_DIR)/via_resistance.tcl
 puts "extracting $::env(CHECK_DB)"
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
