@@ -183,3 +183,8 @@ signoff: final checks check-closure
 # Picture of the routed layout for the README
 doc/images/chebec_cbf_layout.png: $(FLOW_BUILD)/6_final.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.8 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image_final.log 2>&1
+
+# Picture of the routed layout coloured by unit
+PYTHON_EXE ?= python3
+doc/images/chebec_cbf_units.png: $(FLOW_BUILD)/6_final.def scripts/image_units.py
+	$(PYTHON_EXE) scripts/image_units.py --def $< $(foreach lef,$(STREAM_LEFS),--lef $(lef)) --png $@ > $(FLOW_BUILD)/image_units.log 2>&1 || { tail -5 $(FLOW_BUILD)/image_units.log; exit 1; }
