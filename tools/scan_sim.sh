@@ -9,7 +9,7 @@ usage: tools/scan_sim.sh ROUTED_DB OUT_DIR
 Writes the netlist of ROUTED_DB without physical cells with laypnr, traces
 the 16 chains in it, and shifts a pattern of 2,500 bits through every chain
 in poppy with scan_en high. Each chain must show its traced length, at most
-1,400 flops, and give back the pattern, inverted for an odd chain.
+1,500 flops, and give back the pattern, inverted for an odd chain.
 
 Seen to fail: the routed database of 06:11 with the SE pin of one flop of
 chain 3 (u_ingest.input_data[1][48], 500th on the chain) moved from scan_en
