@@ -14,10 +14,10 @@ buffer_ports
 # Place once for the scan order
 set density 0.65
 global_placement -density $density -skip_io
-stitch_scan_chains 16 1400 u_reset*
+stitch_scan_chains 16 1500 u_reset*
 
 # Place again with timing, now that the chains are wired
-global_placement -density $density -timing_driven -skip_initial_place
+global_placement -density $density -timing_driven -routability_driven -skip_initial_place
 estimate_parasitics -placement
 
 # Buffer high-fanout nets, scan_en among them, and legalize

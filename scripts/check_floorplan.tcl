@@ -41,7 +41,13 @@ if {[file exists $outline]} {
   }
   close $handle
 }
-check [expr {abs($start_utilization - 0.63) < 0.005}] [format "floorplan sized at %.1f%% of the synthesized netlist (63%%)" [expr {100 * $start_utilization}]]
+# The outline was frozen from 63% of the freeze netlist; later netlists
+# may ask for more of it, up to the 70% that leaves room for the tree and
+# repair.
+check [expr {abs($core_width - 515.16) < 0.001 && abs($core_height - 128.79) < 0.001}] \
+  [format "core %.3f x %.3f um is the frozen 515.160 x 128.790 um" $core_width $core_height]
+check [expr {$start_utilization > 0 && $start_utilization <= 0.70}] \
+  [format "the synthesized netlist asks for %.1f%% of the frozen core (at most 70%%)" [expr {100 * $start_utilization}]]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -340,7 +346,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set end_port [scan_reaches_port $net]
   set reset_end [expr {$last ne "" && [scan_is_reset_flop $last $tree]}]
   puts [format "  chain %2d: %4d flops, ends on %s at %s" $chain $length [expr {$last eq "" ? "-" : [$last getName]}] $end_port]
-  if {$end_port ne "scan_out\[$chain\]" || $length == 0 || $length > 1400 || !$reset_end} { set chains_ok 0 }
+  if {$end_port ne "scan_out\[$chain\]" || $length == 0 || $length > 1500 || !$reset_end} { set chains_ok 0 }
 }
 set flops 0
 set plain 0
@@ -350,7 +356,7 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [$master getName]]} { incr flops } else { incr plain }
 }
 check [expr {$plain == 0}] "every flop is a scan flop ($plain plain flops)"
-check [expr {$chains_ok && [dict size $on_chain] == $flops}] "16 chains of at most 1,400 flops from scan_in to scan_out, each ending on a reset flop, hold all [dict size $on_chain] of $flops scan flops"
+check [expr {$chains_ok && [dict size $on_chain] == $flops}] "16 chains of at most 1,500 flops from scan_in to scan_out, each ending on a reset flop, hold all [dict size $on_chain] of $flops scan flops"
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed"

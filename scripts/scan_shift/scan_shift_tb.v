@@ -6,7 +6,7 @@ module scan_shift_tb;
 
     localparam CHAINS = 16;
     localparam SHIFTS = 2500;
-    localparam LENGTH_LIMIT = 1400;
+    localparam LENGTH_LIMIT = 1500;
     localparam PERIOD = 10.0;
 
     reg         clk = 1'b0;
