@@ -1,9 +1,6 @@
 # chebec_cbf abstract check
 
 source [file dirname [info script]]/libraries.tcl
-set lef $::env(VIEWS_LEF)
-lassign $::env(VIEWS_DIE) die_width die_height
-set pin_count $::env(VIEWS_PINS)
 set failures 0
 
 proc fail {message} {
@@ -11,52 +8,138 @@ proc fail {message} {
   incr ::failures
 }
 
-# Read the abstract in a fresh session
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $lef
+proc boxes_of {shapes} {
+  lmap box $shapes { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+}
+
+# Read the routed layout
+read_views_lefs
+read_def $::env(VIEWS_DEF)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+puts "read $::env(VIEWS_DEF): [llength [$block getBTerms]] ports"
+
+# Read the abstract in the same session
+read_lef $::env(VIEWS_LEF)
 set master [[ord::get_db] findMaster chebec_cbf]
 if {$master eq "NULL"} {
-  puts "FAIL lef: no macro chebec_cbf in $lef"
+  puts "FAIL lef: no macro chebec_cbf in $::env(VIEWS_LEF)"
   exit 1
 }
+puts "read $::env(VIEWS_LEF)"
 
-# Compare size and pins with the final layout
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set width [expr {[$master getWidth] / double($dbu)}]
-set height [expr {[$master getHeight] / double($dbu)}]
-if {abs($width - $die_width) > 1e-3 || abs($height - $die_height) > 1e-3} {
-  fail "size $width x $height um, layout $die_width x $die_height um"
-}
-set mterms [$master getMTerms]
-if {[llength $mterms] != $pin_count} {
-  fail "[llength $mterms] pins, layout $pin_count"
+# Compare the outline
+if {[$master getWidth] != [lindex $die_box 2] - [lindex $die_box 0] || [$master getHeight] != [lindex $die_box 3] - [lindex $die_box 1]} {
+  fail "size [$master getWidth] x [$master getHeight], layout die $die_box"
 }
 
-# Check the pin layers
+# Compare every pin with the port of the layout
+# Signal pins keep their layer and rectangle, and lie on the edge that the
+# floorplan gives their port group. Supply pins keep every M9 strap.
+set width [$master getWidth]
+set height [$master getHeight]
 set signal_layers {}
-set supply_pins 0
-foreach mterm $mterms {
-  set layers {}
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[$box getTechLayer] ne "NULL"} { lappend layers [[$box getTechLayer] getName] }
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL"} {
+    fail "no pin $name"
+    continue
+  }
+  set layout_shapes {}
+  foreach bpin [$bterm getBPins] { lappend layout_shapes {*}[boxes_of [$bpin getBoxes]] }
+  set abstract_shapes {}
+  foreach mpin [$mterm getMPins] { lappend abstract_shapes {*}[boxes_of [$mpin getGeometry]] }
+  if {[lsort $layout_shapes] ne [lsort $abstract_shapes]} {
+    fail "pin $name has [llength $abstract_shapes] shapes unlike the layout's [llength $layout_shapes], first [lindex $abstract_shapes 0]"
+    continue
+  }
+  if {$name in {VDD VSS}} {
+    if {[$mterm getSigType] ne [expr {$name eq "VDD" ? "POWER" : "GROUND"}]} { fail "pin $name is [$mterm getSigType]" }
+    if {[lsort -unique [lmap shape $abstract_shapes {lindex $shape 0}]] ne "M9"} { fail "pin $name not on M9 alone" }
+    continue
+  }
+  lassign [lindex $abstract_shapes 0] layer x_min y_min x_max y_max
+  lappend signal_layers $layer
+  if {[string match ch_* $name]} {
+    set edge north
+    set on_edge [expr {$y_max == $height}]
+  } elseif {[string match rpt_* $name]} {
+    set edge south
+    set on_edge [expr {$y_min == 0}]
+  } else {
+    set edge west
+    set on_edge [expr {$x_min == 0}]
+  }
+  if {!$on_edge} { fail "pin $name is not on the $edge edge" }
+  if {$layer ni {M2 M3 M4 M5 M6 M7}} { fail "pin $name on $layer, outside the signal layers" }
+}
+if {[llength [$master getMTerms]] != [llength [$block getBTerms]]} {
+  fail "[llength [$master getMTerms]] pins for the layout's [llength [$block getBTerms]] ports"
+}
+
+# Check the obstructions
+# A strap may be covered by several grown shapes, so the pieces that span
+# its width are joined along its length.
+proc covered {rect obstructions} {
+  lassign $rect x_min y_min x_max y_max
+  set along [expr {$x_max - $x_min >= $y_max - $y_min ? "x" : "y"}]
+  set pieces {}
+  foreach box $obstructions {
+    lassign $box box_x_min box_y_min box_x_max box_y_max
+    if {$along eq "x" && $box_y_min <= $y_min && $box_y_max >= $y_max && $box_x_max > $x_min && $box_x_min < $x_max} {
+      lappend pieces [list $box_x_min $box_x_max]
+    } elseif {$along eq "y" && $box_x_min <= $x_min && $box_x_max >= $x_max && $box_y_max > $y_min && $box_y_min < $y_max} {
+      lappend pieces [list $box_y_min $box_y_max]
     }
   }
-  set layers [lsort -unique $layers]
-  if {![llength $layers]} { fail "pin [$mterm getName] has no shape" }
-  if {[$mterm getSigType] in {POWER GROUND}} {
-    incr supply_pins
-    if {$layers ne "M9"} { fail "supply pin [$mterm getName] on $layers, not M9" }
-  } else {
-    lappend signal_layers {*}$layers
+  set reach [expr {$along eq "x" ? $x_min : $y_min}]
+  set end [expr {$along eq "x" ? $x_max : $y_max}]
+  foreach piece [lsort -integer -index 0 $pieces] {
+    lassign $piece low high
+    if {$low > $reach} break
+    set reach [expr {max($reach, $high)}]
+  }
+  expr {$reach >= $end}
+}
+
+# M1 to M7 must be closed over the die and M8 over every strap of the grid.
+set closed {}
+set obstructions {}
+foreach box [$master getObstructions] {
+  set layer [[$box getTechLayer] getName]
+  dict lappend obstructions $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  if {![dict exists $obstructions $layer] || [list 0 0 $width $height] ni [dict get $obstructions $layer]} {
+    fail "$layer is not closed over the die"
   }
 }
-set signal_layers [lsort -unique $signal_layers]
-foreach layer $signal_layers {
-  if {$layer ni {M4 M5 M6 M7}} { fail "signal pins on $layer" }
+foreach layer [dict keys $obstructions] {
+  if {$layer ni {M1 M2 M3 M4 M5 M6 M7 M8 M9}} { fail "obstruction on $layer" }
 }
-if {$supply_pins != 2} { fail "$supply_pins supply pins, not VDD and VSS" }
+set straps 0
+set m8 [expr {[dict exists $obstructions M8] ? [dict get $obstructions M8] : {}}]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+      incr straps
+      if {![covered [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] $m8]} {
+        fail "M8 shape of $net at ([$wire xMin] [$wire yMin]) ([$wire xMax] [$wire yMax]) has no obstruction"
+        break
+      }
+    }
+  }
+}
+if {!$straps} { fail "the layout has no M8 shape to compare" }
 
-if {$failures} { exit 1 }
-puts [format "PASS lef: %.3f x %.3f um, %d pins (signal on %s, supply on M9)" \
-  $width $height [llength $mterms] [join $signal_layers ,]]
+if {$failures} {
+  puts "FAIL lef: $failures checks"
+  exit 1
+}
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+puts [format "PASS lef: %.3f x %.3f um, %d pins as in the layout (signal on %s by floorplan edge, VDD and VSS on M9), M1 to M7 closed, %d M8 shapes covered" \
+  [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [llength [$master getMTerms]] \
+  [join [lsort -unique $signal_layers] ,] $straps]
