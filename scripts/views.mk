@@ -59,7 +59,7 @@ $(VIEWS)/chebec_cbf.lef: $(VIEWS_WORK)/design/chebec_cbf_shapes.lef scripts/view
 	python3 scripts/views/abstract.py $< $@
 
 # Resolve the port budgets of each mode and corner
-# openroad reads the constraints as sign-off does. laypnr's at_mean_arrival
+# openroad reads the constraints as sign-off does. The router's at_mean_arrival
 # picked another reference register, which moved the report port's setup
 # slack by 19 ps. The shift mode takes the functional mode's register, as
 # sign-off does.
