@@ -5,8 +5,10 @@ The plan was reviewed before design work by readers who had no part in it.
 Each finding below was shown with a failing case. The table gives the fix that
 the design carries and the test or run that covers it. Bench runs are named
 as in :doc:`verification`. Items R1 to R8 come from the first review, C1 to C3
-from a second review of the plan, and A1 to A5 from the review of the math
-stage's change of method, which was made in the same way after the change.
+from a second review of the plan, A1 to A5 from the review of the math
+stage's first change of method, and Q1 to Q8 from the review of its present
+plan (a QR of H^H in closed form with a Jacobi step on R), each made in the
+same way before the stage's RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -111,14 +113,14 @@ stage's change of method, which was made in the same way after the change.
      - ``test=degenerate``, the angle unit test's zero-pair case
    * - A1
      - The specification names a Householder QR of H^H and a Jacobi step on
-       R. The math stage accumulates the Gram matrix H H^H and applies the
-       Jacobi step to it, so the design departs from the specification's
-       wording.
+       R. The first math stage accumulated the Gram matrix H H^H and applied
+       the Jacobi step to it.
      - serious (conformance)
-     - None in the design. Both methods give the same V and singular values,
-       and the change is stated in :doc:`specification` and
-       :doc:`math_stage`. It stays open until the specification's owner
-       accepts it.
+     - The stage now forms R and the first two columns of Q of A = H^H and
+       applies the CORDIC Jacobi step to R (:doc:`math_stage`). It evaluates
+       the QR in closed form on exact integers rather than by applying
+       reflectors, so the conformance question stays open in the narrower
+       form of Q8.
      - the math unit test's accuracy run against a floating-point SVD
    * - A2
      - H = [[2000, 1000], [1000, 516]] at Nt = 2: lambda2 came out 0 instead
@@ -141,8 +143,78 @@ stage's change of method, which was made in the same way after the change.
      - theta = (2theta + 1) >> 1.
      - bit-exact unit test against the model
    * - A5
-     - Column 1's error grows as about 2^-15.5 sigma1/sigma2 (1.65 degrees
-       at sigma2/sigma1 = 2^-8) before the rank-one rule takes over.
+     - Column 1's error grew as about 2^-15.5 sigma1/sigma2 (1.65 degrees
+       at sigma2/sigma1 = 2^-8) before the rank-one rule took over.
      - minor
-     - None. The bound is stated in :doc:`math_stage`.
-     - the accuracy sweep of the math unit test
+     - Closed by the new stage: column 1 comes from the exact integer
+       vector c = n b - gamma a, orthogonal to a, so its error no longer
+       grows with sigma1/sigma2. The accuracy run reads a worst column
+       error of about 2e-4 rad from sigma2/sigma1 = 1 down to 2^-12, the
+       13-bit output rounding.
+     - the accuracy run of the math unit test (``accuracy.py --count 2000``
+       inside ``run.py``)
+   * - Q1
+     - A tone with det = 0 (rank one, a silent chain, or every entry at
+       -2048-2048j) took the common exponent of a row from the zero c
+       term, so the a term needed 58 to 60 bits. In a 56-bit accumulator
+       column 0 came out up to 1.52 rad off.
+     - serious
+     - A term whose factor is exactly zero is left out of the common
+       exponent, and the accumulator has 64 bits. Rows stayed within 48
+       bits over the tones searched (a bound by search, not a proof).
+     - directed det = 0 tones of the math unit test
+   * - Q2
+     - sin(theta) rounds to 0 (Nt = 4, chains nearly orthogonal with
+       unequal power): the c term was shifted 28 bits and column 1 came
+       out 1.12 rad off in 56 bits.
+     - serious
+     - As Q1.
+     - directed sin(theta) tone of the math unit test
+   * - Q3
+     - The root of det reaches 2^18 (H = [[512, 1], [1+512j, 512]]), which
+       the plan's 18-bit MAC operand cannot hold: column 0 came out 1.34 rad
+       off.
+     - serious
+     - The root is a 19-bit unit and the MAC takes 20 x 19-bit operands.
+     - directed root tones of the math unit test
+   * - Q4
+     - The reciprocal of exactly 2^16 is 2^17, beyond the plan's 17
+       quotient bits (H = [[-2048, 0], [100, 700]]): lambda1 broke
+       bit-exactness or wrapped, up to 9.4 dB off in the SNR.
+     - moderate
+     - The reciprocal is 18 bits and returns 2^17 exactly for 2^16.
+     - directed reciprocal tone of the math unit test
+   * - Q5
+     - A tone with Nt = 8 and Nc = 2 followed by one with Nt = 2 and Nc = 1
+       whose beats arrive while the first finishes: column 1's last writes
+       used the tone register's Nt and Nc.
+     - minor
+     - Nt, Nc and the meta word are captured when the tone starts and used
+       to its end.
+     - directed tone order of the math unit test (a copy reading the
+       incoming meta word mismatched)
+   * - Q6
+     - Rank-one column 1 with a real v: the largest part is 2^10, not in
+       the stated [2^12, 2^13].
+     - minor
+     - The range is stated as [2^10, 2^13]; the angles are unaffected.
+     - bit-exact unit test against the model
+   * - Q7
+     - Text slips: the root's step count, the second reflector's scale,
+       and 2 theta = -1 by rounding.
+     - minor
+     - Corrected in :doc:`math_stage`.
+     - none needed
+   * - Q8
+     - The plan forms n, gamma and det (Gram entries) and the exact vector
+       c = n b - gamma a. R and Q equal those of a Householder QR up to the
+       sign of column 1 (worked case Nt = 2, H = [[2000+300j, 1000-50j],
+       [900-100j, 520+7j]]), but no reflector is applied, so in hardware
+       terms it is a QR by exact orthogonalization, not a Householder QR.
+     - serious (conformance)
+     - None in the design. Applying the reflectors entry by entry in fixed
+       point loses the bits that keep the weaker column's error flat,
+       because the reflected second column cancels from about sigma1 to
+       sigma2. The method is stated plainly in :doc:`math_stage` and stays
+       open until the specification's owner accepts it.
+     - the accuracy run of the math unit test

@@ -4,35 +4,117 @@ Math stage
 The math stage (``cbf_lane_math``, instance ``u_math`` of each lane) turns one
 normalized tone into the beamforming matrix V and the two squared singular
 values that the angle engine and the SNR unit need. It takes the tone from the
-channel buffer in four load beats, runs a fixed schedule of 223 steps and
+channel buffer in four load beats, runs a fixed schedule of 221 steps and
 hands the result to the angle engine, which keeps its own copy. The stage then
 takes the next tone while the angle engine works on the previous one, so a
 lane holds two tones.
 
 The stage computes the right singular vectors of the 2 x Nt channel H, which
-are the left singular vectors of A = H^H, with A(k,c) = conj(H(c,k)). It does
-so with a one-sided (Hestenes) Jacobi step on the two columns of A: the 2x2
-Gram matrix G = A^H A = H H^H is accumulated exactly, one complex Jacobi
-rotation W diagonalizes it, and the columns of A W are the columns of V up to
-a positive scale. The eigenvalues of G are lambda1 and lambda2. A Householder
-QR of A gives R with R^H R = G, so the Jacobi step on R that the
-specification names yields the same V and lambda. Because G is an exact
-integer at these widths, the QR adds no accuracy. Leaving it out saves the
-square roots, reciprocals and reflector passes that made the schedules
-counted in the design review 225 to 290 cycles long.
+are the left singular vectors of the 8 x 2 matrix A = H^H, with
+A(k,c) = conj(H(c,k)). It factors A = Q R with R 2 x 2 upper triangular,
+takes the SVD of R with a CORDIC-based Jacobi step, R = U_R S W^H, and forms
+V = Q [U_R; 0] on the MAC from the first two columns of Q. The squared
+singular values are lambda1 = sigma1^2 and lambda2 = sigma2^2.
 
-lambda1 comes from the Jacobi step, (t + rho) / 2. lambda2 is not taken as
-(t - rho) / 2, because rho carries a relative error of about 2^-16 and the
-difference then loses every significant bit on a strong, nearly rank-one
-tone. It is instead the Rayleigh quotient of column 1, the energy of
-A u over the squared norm of u for column 1's coefficients u. Its error is of
-order eps^2 lambda1 for a direction error eps of u, plus the rounding of the
-energy.
+The QR is evaluated in closed form on exact integers. Its R and the first
+two columns of its Q equal those of a Householder QR up to the sign of
+column 1, but no reflector is ever applied entry by entry.
+
+Closed-form QR
+--------------
+
+The precision of the method is decided by the second column after the first
+reflection. Its rows 1 to 7 have a norm of about sigma2, while its entries
+are sums of terms of size sigma1, so the reflection cancels from about sigma1
+to sigma2. Applied entry by entry in fixed point, the reflection rounds those
+terms, and the rounding reaches the weaker column multiplied by
+sigma1 / sigma2. The same growth cost the former Gram method 1.65 degrees at
+sigma2 / sigma1 = 2^-8. The stage therefore applies no reflector entry by
+entry. It evaluates the factors in closed form on exact integers, where the
+cancellation costs nothing, which also saves a second square root and a
+complex division in the critical path.
+
+Let a be the column with the larger squared norm n and b the other one, with
+squared norm m and gamma = a^H b. The LAPACK form of the first reflector is
+H1 = I - s v v^H with v = a - beta e0, beta = -sign(Re a(0)) sqrt(n) and
+s = 1 / (beta (beta - conj(a(0)))), so H1^H a = beta e0. Write
+
+   c = n b - gamma a,
+
+an exact integer vector, orthogonal to a. Then b = (c + gamma a) / n, and
+because H1^H c = [0; z] with \|z\| = \|c\|, the reflected column is
+H1^H b = [gamma / beta; z / n]. The second reflector H2 maps z / n onto
+beta2 e1 with \|beta2\| = \|z\| / n = \|c\| / n. LAPACK takes the sign of
+beta2 from the data, and the stage always takes beta2 = +\|c\| / n. This
+gives
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Closed form
+   * - R
+     - [[beta, gamma / beta], [0, \|c\| / n]]
+   * - Q e0 = H1 e0
+     - a / beta
+   * - Q e1 = H1 H2 e1
+     - c / \|c\|
+   * - det = n m - \|gamma\|^2
+     - (sigma1 sigma2)^2, exact, and \|c\|^2 = n det
+
+For example, H = [[2000+300j, 1000-50j], [900-100j, 520+7j]] at Nt = 2 gives
+R = [[-2256.657, -1014.620-193.649j], [0, -153.279]] in LAPACK's QR (through
+numpy). The closed form gives the same row 0 and R(1,1) = +153.279, and its
+Q e1 is LAPACK's column 1 negated.
+
+The stage forms c exactly in the 64-bit accumulator, rounds it once to a
+17-bit block format (the largest part in [2^15, 2^16]), and never subtracts
+two rounded vectors. The square roots of the reflectors reduce to one,
+sqrt(det), because sqrt(n) cancels from R's left singular vectors and from V.
+Rounding errors then reach V relative to the size of each term, so the error
+of column 1 does not grow with sigma1 / sigma2.
+
+Jacobi step
+-----------
+
+With the phases of R moved into Q, alpha R is the real matrix
+[[n, \|gamma\|], [0, sqrt(det)]], alpha = sqrt(n). Its left rotation theta
+diagonalizes R R^H:
+
+   tan(2 theta) = 2 r_b r_d / (r_a^2 + r_b^2 - r_d^2),
+   (r_a, r_b, r_d) = (n, \|gamma\|, sqrt(det)) on one scale.
+
+\|gamma\| comes from a CORDIC vectoring of gamma, 2 theta from a CORDIC
+vectoring of (X, Y) = (r_a^2 + r_b^2 - r_d^2, 2 r_b r_d), and cos theta and
+sin theta from a CORDIC rotation. The pivot (n >= m) makes X >= 0, so theta
+lies in [0, pi / 4] up to rounding. The same vectoring gives
+K (sigma1^2 - sigma2^2) n on its scale, which sets lambda1, and lambda2 is
+det / lambda1. Neither lambda loses bits when sigma2 is small.
+
+Undoing the phases and scaling each column by a positive real, which the
+output normalization removes again, gives the columns of V as
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Column
+     - Weight of a
+     - Weight of c
+   * - 0
+     - cos(theta) \|gamma\| sqrt(det)
+     - sin(theta) conj(gamma)
+   * - 1
+     - -sin(theta) \|gamma\| sqrt(det)
+     - cos(theta) conj(gamma)
 
 The datapath has one pipelined complex multiply-accumulate (MAC), one
-iterative circular CORDIC, a two-lane rounding shifter, a squarer, a
-one-bit-per-step divider and a sequencer that counts schedule steps.
-Nothing in the schedule depends on the data or on Nt.
+iterative circular CORDIC, a square root and a reciprocal divider that each
+produce one bit per step, a rounding shifter with a real and an imaginary
+lane and a third one for the root, bit-length units and a sequencer
+that counts schedule steps. Nothing in the schedule depends on the data or
+on Nt.
 
 Ports
 -----
@@ -80,7 +162,8 @@ Ports
    * - ``v_meta``
      - out
      - 32
-     - The tone's meta word
+     - The tone's meta word, captured when the tone starts. Nt and Nc are
+       taken from it.
 
 ``v_data``, ``v_lambda1``, ``v_lambda2`` and ``v_meta`` are the stage's only
 copy of the result, so they hold while ``v_valid`` is high and ``v_ready`` is
@@ -94,32 +177,42 @@ Beat 0 makes the stage busy, and ``load_ready`` falls at the next edge. After
 beat 3 the tone starts as soon as the output is free: at once when
 ``v_valid`` is low, otherwise in the cycle of the hand-off. Step 0 is the
 cycle after the start. With beats on consecutive cycles and a free output,
-``v_valid`` rises 227 cycles after beat 0 at every Nt and Nc.
+``v_valid`` rises 225 cycles after beat 0 at every Nt and Nc.
 
-The tone register is read for the last time at step 204, so ``load_ready``
-rises at step 205 and the next tone loads while the current one finishes.
-When the next tone is loaded by then and ``v_ready`` is high, tones start 224
+The tone register is read for the last time at step 213, so ``load_ready``
+rises at step 214 and the next tone loads while the current one finishes.
+When the next tone is loaded by then and ``v_ready`` is high, tones start 222
 cycles apart. In a lane the angle engine takes 225 cycles per tone, so the
 math stage finishes first and its loaded tone waits for the hand-off. The
-lane's rate is then set by the angle engine, as long as the channel buffer
-delivers the next tone's four beats within 225 - 205 = 20 cycles of
+lane's rate stays at one tone per 225 cycles, as long as the channel buffer
+delivers the next tone's four beats within 225 - 214 = 11 cycles of
 ``load_ready``.
+
+Nt, Nc and the meta word are captured in ``v_meta`` when the tone starts and
+are used from there to the end of the tone, never from the load register.
+A next tone's meta beat therefore cannot change the last row or the column
+count of the tone that is finishing.
 
 Fixed-point algorithm
 ---------------------
 
-Every quantization rounds half up. Apart from the quotient q of step 15 and
-the shift E >> 14 of step 16 (the 2^13 in E is its half), only ``rs``
-rounds. ``rs(x, s)`` shifts a signed integer right by ``s`` with
-round-half-up, ``floor((x + 2^(s-1)) / 2^s)``, and shifts left by ``-s`` when
-``s`` is zero or negative. A complex operand is shifted part by part by the
-same amount. ``len(x)`` is the bit length of a non-negative integer (0 for 0).
+Every quantization rounds half up. ``rs(x, s)`` shifts a signed integer right
+by ``s`` with round-half-up, ``floor((x + 2^(s-1)) / 2^s)``, and shifts left
+by ``-s`` when ``s`` is zero or negative. A complex operand is shifted part by
+part by the same amount. ``len(x)`` is the bit length of \|x\| (0 for 0).
 ``mag(z)`` is the larger of the ones' complement magnitudes of Re z and Im z,
-where a negative part x counts as -x - 1. The ones' complement keeps a
-negation out of the accumulator's length path, and it only matters for a part
-that is exactly a negative power of two, which then lands one bit higher in
-its target range. Tests for zero (g01 = 0, p = 0) are exact. Every multiply
-and accumulate is exact.
+where a negative part x counts as -x - 1. ``norm(x)`` rounds a value to 17
+bits: ``rs(x, max(len(x) - 17, 0))``, and for a complex value the length is
+taken of ``mag``. ``unit(x)`` is ``rs(x, len(x) - 17)``, which also shifts
+left, into [2^16, 2^17]. Both can round up to exactly 2^17, so every
+normalized mantissa needs 18 bits of magnitude. ``root(x)`` is
+``(isqrt(4 y) + 1) >> 1`` with ``y = rs(x, 2 h)`` and
+``h = max((len(x) - 35) div 2, 0)``, the square root of y rounded half up, at
+2^h. y has at most 36 bits, and the result can reach 2^18.
+``recip(y) = (2^34 + y) div (2 y)`` is 2^33 / y rounded half up for y in
+[2^16, 2^17]. It lies in [2^16, 2^17] and reaches 2^17 only for y = 2^16,
+which the divider keeps exactly (see `Units`_). Every multiply and
+accumulate is exact, and tests for zero are exact.
 
 The input is the normalized tone, 12-bit H(c,k) with the entries of antennas
 k >= nt already zero. In a zero tone (all 384 data bits zero) H(0,0) and
@@ -128,92 +221,124 @@ forced to 0. The last row is r = (nt - 1) mod 8.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 50 44
+   :widths: 6 52 42
 
    * - Step
      - Computation
      - Width and rounding
    * - 1
-     - g00 = sum \|H(0,k)\|^2, g11 = sum \|H(1,k)\|^2,
-       g01 = sum H(0,k) conj(H(1,k)); t = g00 + g11, d = g00 - g11
-     - Exact, t 28 bits, d and g01 28 bits signed
+     - n0 = sum \|H(0,k)\|^2, n1 = sum \|H(1,k)\|^2,
+       g = sum H(0,k) conj(H(1,k)); t = n0 + n1
+     - Exact; n0, n1 27 bits, t 28 bits, g 28 bits signed
    * - 2
-     - sg = len(mag(g01)) - 15; gh = rs(g01, sg)
-     - mag(gh) in [2^14, 2^15]
+     - Pivot: if n1 > n0, a = A(:,1), b = A(:,0), n = n1, m = n0,
+       gamma = conj(g); otherwise a = A(:,0), b = A(:,1), n = n0, m = n1,
+       gamma = g
+     - gamma = a^H b
    * - 3
-     - CORDIC vectoring of (\|Re gh\|, Im gh), output K m;
-       mh = rs(K m x 39797, 16)
-     - 39797 = round(2^16 / K), mh 17 bits
+     - det = n m - \|gamma\|^2
+     - Exact, 53 bits, never negative
    * - 4
-     - ed = len(d); em = len(mh) + sg + 1, or 0 when g01 = 0;
-       sj = max(ed, em) - 15; dn = rs(d, sj); mn = rs(mh, sj - sg - 1), or 0
-     - max(\|dn\|, mn) in [2^14, 2^15]
+     - c(k) = n b(k) - gamma a(k), k = 0..7 (pass 1 finds
+       M = max mag(c(k)), pass 2 recomputes c(k));
+       ec = max(len(M) - 16, 0); ch(k) = rs(c(k), ec)
+     - c(k) 41 bits signed; ch(k) with mag in [2^15, 2^16] for the
+       largest row, 18 bits signed
    * - 5
-     - CORDIC vectoring of (dn, mn), or of (-dn, -mn) starting at pi when
-       dn < 0; outputs K rho and 2 theta
-     - 2 theta in [0, pi], pi = 2^17
+     - sg = len(mag(gamma)) - 15; gh = rs(gamma, sg); CORDIC vectoring of
+       (\|Re gh\|, Im gh), output K m; mh = rs(K m x 39797, 16). When
+       gamma = 0: mh = 2^14, gh = 2^14, sg = 0
+     - 39797 = round(2^16 / K); mh 17 bits
    * - 6
-     - rho = rs(K rho x 39797, 16 - sj); lambda1 = (t + rho + 1) >> 1
-     - lambda1 up to 2^27, saturation at 2^32 - 1 never reached
+     - sd = root(det) at 2^hd; when det = 0, sd = 2^17 and hd = 0
+     - sd 19 bits, up to 2^18 (H = [[512, 1], [1+512j, 512]] reaches it)
    * - 7
-     - CORDIC rotation of (39797, 0) by theta = (2 theta + 1) >> 1, outputs
-       c = 2^16 cos(theta), s = 2^16 sin(theta)
-     - 18 bits signed
+     - j = max(len(n), len(mh) + sg, len(sd) + hd) - 17; r_a = rs(n, j),
+       r_b = rs(mh, j - sg), r_d = rs(sd, j - hd), with r_b = 0 when
+       gamma = 0 and r_d = 0 when det = 0
+     - The largest in [2^16, 2^17], and each of r_a, r_b and r_d can be
+       exactly 2^17
    * - 8
-     - w0 = rs(c mu, 15), w1 = rs(s conj(gu), 15), with (mu, gu) = (mh, gh),
-       or (2^14, 2^14) when g01 = 0
-     - 18 bits signed
+     - X = r_a^2 + r_b^2 - r_d^2, Y = 2 r_b r_d; sv = len(max(\|X\|, Y)) - 15;
+       xn = rs(X, sv), yn = rs(Y, sv)
+     - max(\|xn\|, yn) in [2^14, 2^15], with sv from the exact \|X\|,
+       also when X = -2^k
    * - 9
-     - Column 1 coefficients: (-conj(w1), conj(w0)), which is orthogonal to
-       (w0, w1)
-     - Exact
+     - CORDIC vectoring of (xn, yn), or of (-xn, -yn) starting at pi when
+       xn < 0; outputs K Delta and 2 theta; theta = (2 theta + 1) >> 1
+     - 2 theta in [-1, pi], pi = 2^17. The CORDIC's rounding gives
+       2 theta = -1 when Y is zero or small against X, and theta is then 0
    * - 10
-     - Per column, p = A(r,0) u0 + A(r,1) u1 for the column's coefficients u
-       (row r is the phase row, see the degenerate column rule);
-       ph = rs(p, len(mag(p)) - 15), or 2^14 when p = 0
-     - mag(ph) in [2^14, 2^15]
+     - CORDIC rotation of (39797, 0) by theta: c = 2^16 cos(theta),
+       s = 2^16 sin(theta)
+     - 18 bits signed
    * - 11
-     - u' = rs(u conj(ph), len(m) - 16), with m the larger mag of the two
-       products
-     - mag in [2^15, 2^16]
+     - (nh, en) = unit(n); Dj = rs(K Delta x 39797, 16);
+       Delta = rs(Dj recip(nh), 33 + en - sv - 2 j);
+       lambda1 = (t + Delta + 1) >> 1
+     - nh in [2^16, 2^17]. lambda1 is at most 2^27, so the model's clamp
+       at 2^32 - 1 never acts and the RTL has none
    * - 12
-     - x(k) = A(k,0) u'0 + A(k,1) u'1 for k = 0..7 (pass 1 finds
-       M = max mag(x(k)), pass 2 recomputes x(k))
-     - 31 bits signed
+     - (lh, el) = unit(lambda1); (dh, ed) = norm(det);
+       lambda2 = min(rs(dh recip(lh), 33 + el - ed), lambda1), and 0 when
+       det = 0 or lambda1 = 0
+     - lambda2 = det / lambda1
    * - 13
-     - V(k,c) = rs(x(k), len(M) - 13); the imaginary part of the phase row
-       is set to 0
-     - mag(V) in [2^12, 2^13] for the largest entry
+     - Weights: cm = rs(c mh, 15), sm = rs(s mh, 15),
+       cg = rs(c conj(gh), 15), sgw = rs(s conj(gh), 15);
+       column 0: Ka = norm(cm sd), Kc = sgw; column 1: Ka = norm(-sm sd),
+       Kc = cg. Ka carries the exponent of its rounding plus hd - ec.
+       One MAC issue forms both sd cm and -sd sm
+     - Ka up to 2^17 with exponent, Kc 18 bits signed at exponent 0
    * - 14
-     - Column 1 only: E = 2^13 + sum of Re^2 + Im^2 of rs(x(k), len(M1) - 13)
-       over the eight rows, taken before any degenerate or rank-one rule
-       replaces the column
-     - Exact, E below 2^31
+     - Rows of a column: x(k) = Ka a(k) 2^(eKa - e) + Kc ch(k) 2^(eKc - e),
+       e = min(eKa, eKc) over the terms whose factor is not exactly zero
+     - Exact, 64-bit accumulator with a product shift of 0 to 63
    * - 15
-     - N = \|u'0\|^2 + \|u'1\|^2 of column 1's coefficients u';
-       n = len(N); D = rs(N, n - 15); q = (2^31 + D) div (2 D), which is
-       2^30 / D rounded half up
-     - N exact, 31 to 35 bits; D in [2^14, 2^15]; q in [2^15, 2^16]
+     - Phase: p = x(q) of the phase row q (r, or 0 for column 1 of a
+       degenerate column 0); ph = rs(p, len(mag(p)) - 15), negated for the
+       degenerate case, or 2^14 when p = 0; then Ka' = norm(Ka conj(ph))
+       and Kc' = norm(Kc conj(ph)), each with its own exponent
+     - mag(ph) in [2^14, 2^15], Ka' and Kc' up to 2^17
    * - 16
-     - lambda2 = min(rs((E >> 14) q, n + 1 - 2 (len(M1) - 13)), lambda1)
-     - E >> 14 up to 17 bits; the shift is -4 to 62
+     - Output: pass 1 of x(k) with (Ka', Kc') finds M = max mag(x(k)),
+       pass 2 recomputes x(k); V(k,c) = rs(x(k), len(M) - 13); the
+       imaginary part of the phase row is set to 0
+     - mag(V) in [2^12, 2^13] for the largest entry
 
-Step 16 divides the energy of column 1 by the squared norm of its
-coefficients: E >> 14 is the energy at output scale divided by 2^14, and
-q / 2^30 is the reciprocal of N at 2^(n - 15). The minimum with lambda1 only
-acts when the two singular values are equal or nearly so, where the rounding
-of E can lift lambda2 above lambda1 by a few parts in 10^4. A zero tone has
-lambda1 = 0, so it gets lambda2 = 0 from the same minimum.
+Step 16 leaves every computed column with its largest part between 2^12 and
+2^13, so every entry is below 2^14 (0.5) in real and imaginary part and the
+column norm is at most 4 x 2^13 = 2^15 (1.0). The substitute column 1 of a
+rank-one tone has its largest part in [2^10, 2^13] instead (see
+`Degenerate tones`_). Step 15 makes the phase row real and non-negative up
+to the rounding of ph, which is below 2^-13 of the entry, and step 16
+removes the imaginary part that remains.
 
-Step 13 leaves every column with its largest part between 2^12 and 2^13, so
-every entry is below 2^14 (0.5) in real and imaginary part and the column
-norm is at most 4 x 2^13 = 2^15 (1.0). Step 10 makes the phase row real and
-non-negative up to the rounding of ph, which is below 2^-13 of the entry. The
-imaginary part that remains is set to zero in step 13.
+Because c is orthogonal to a, the two terms of step 14 never cancel: each is
+at most the column's norm. Note that ch is exact when c is small (ec = 0), so
+a nearly rank-one tone keeps the exact direction of c.
 
-The CORDIC keeps x and y on 20 bits with two guard bits (the inputs are
-shifted left by 2 and the outputs rounded with ``(v + 2) >> 2``) and z on 20
-bits. It runs 17 micro-rotations, i = 0 to 16, with arithmetic shifts and the
+A term of step 14 whose factor is exactly zero is left out of the shared
+exponent e. Such a factor is a zero Ka or Kc, or the c term when det = 0
+(c = 0). Its exponent carries no information, and taking it into e would
+only shift the other term further left. The model keeps e = min(eKa, eKc), so
+its rows can differ from the stage's by a power of two. Every later use of a
+row (its bit length, the phase reference and the output rounding) works
+relative to the row's own size, so V is the same either way. With the
+stage's rule the row parts stayed below 2^48 in magnitude and the product
+shifts at 20 or less over about 8,000 tones run through the model: the unit
+test's degenerate tones, 4,000 random tones and 4,000 tones drawn at set
+ratios sigma2 / sigma1 from 1 to 2^-12 or with a silent chain. That is a
+bound found by search, not a proof, and the accumulator keeps 64 bits.
+
+The bit length of step 8 is that of the exact \|X\|. The stage reads
+lengths from the ones' complement of negative values, which is one bit short
+for X = -2^k, so it adds that bit when the low bits of a negative X are all
+zero.
+
+The CORDIC is the present one: x and y on 20 bits with two guard bits (the
+inputs are shifted left by 2 and the outputs rounded with ``(v + 2) >> 2``),
+z on 20 bits, 17 micro-rotations (i = 0 to 16) with arithmetic shifts and the
 table atan(2^-i) x 2^17 / pi rounded to the nearest integer (32768, 19344,
 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1). In
 vectoring, y >= 0 rotates clockwise and adds the table entry to z; in
@@ -224,7 +349,9 @@ Degenerate tones
 ----------------
 
 The rules below are part of the model and are covered by the directed tones
-of the unit test.
+of the unit test. The zero-tone, phase-row and degenerate-column rules are
+those of the former method, so the outcomes of the second review's case (C1)
+and of the angle engine's zero pair (C3) are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +364,14 @@ of the unit test.
        step; lambda1 = lambda2 = 0.
    * - Zero phase-row entry
      - p = 0 gives ph = 2^14, so the column's phase is unchanged.
-   * - g01 = 0
-     - The Jacobi rotation uses (mu, gu) = (2^14, 2^14), so W is the plain
-       rotation by theta (0 or pi / 2).
+   * - gamma = 0
+     - The CORDIC vectoring of gamma is replaced by (mh, gh) = (2^14, 2^14)
+       and r_b = 0, so theta is 0 (or pi / 2 when X rounds below 0) and
+       V holds the directions of a and b.
+   * - Zero column of A (one chain silent)
+     - The pivot puts the silent chain in b, so gamma = 0, c = 0 and
+       det = 0. Column 0 is the direction of a, and column 1 follows the
+       rank-one rule.
    * - Degenerate column 0
      - The test weighs the energy of column 0's rows 0 to r - 1 against
        (2^5)^2 at output scale, with each row counted as 4^len(mag(x(k)))
@@ -247,36 +379,49 @@ of the unit test.
        nonzero upper rows of length Lu and n2 the number of length Lu - 1,
        and a = len(M0) - 8 - Lu. The rule fires when a >= 2, when a = 1 and
        4 n1 + n2 <= 16, or when a = 0 and 4 n1 + n2 <= 4. Rows of length
-       Lu - 2 or less are not counted. Whenever it fires, every part of the
-       upper rows is below 2^5 at output scale before rounding, and their
-       energy is below 3 x (2^5)^2. The upper rows are then written as zero, and
-       column 1 takes its phase from -V(0,1): p is taken from row 0 and ph
-       is negated, so V(0,1) is real and not positive. In 1-based terms this
-       is column 1 and v(1,2).
-   * - Rank one
-     - If len(M1) + 12 <= len(M0), column 1 is noise. It is replaced by a
-       vector orthogonal to column 0. With b(k) = max(\|Re V(k,0)\|,
+       Lu - 2 or less are not counted. The upper rows are then written as
+       zero, and column 1 takes its phase from -V(0,1): p is taken from row 0
+       and ph is negated, so V(0,1) is real and not positive. In 1-based
+       terms this is column 1 and v(1,2) (item C1).
+   * - Rank one, det = 0
+     - c = 0 exactly, and the stage uses sd = 2^17 for the weights, so
+       column 0 is the direction of a. Column 1 is replaced by a vector
+       orthogonal to column 0. With b(k) = max(\|Re V(k,0)\|,
        \|Im V(k,0)\|), q is the row of rows 0 to r - 1 with the largest b
        (the first one on a tie), v = V(q,0) and a = V(r,0). Row q is
        rs(-a v, sp) and row r is rs(\|v\|^2, sp), with
        sp = max(len(b(q)) + len(a), 2 len(b(q)) + 1) - 13. When all those
-       rows are zero, column 1 is -4096 e0.
+       rows are zero, column 1 is -4096 e0. lambda2 = 0. The largest part
+       of this column lies in [2^10, 2^13]. The term 2 len(b(q)) + 1 leaves
+       room for a complex v, so a real v that outweighs a gives row r in
+       [2^10, 2^12) (chain 0 at -2048 on antenna 0 alone, Nt = 8, gives
+       column 1 = 1024 e7). The Givens angles do not depend on a column's
+       scale, so they are unaffected.
+   * - Nearly rank one, det > 0
+     - No rule. c is exact and ch is c itself when its parts are below 2^16,
+       so column 1 is the exact orthogonal direction, however small sigma2.
    * - nc = 1
      - Column 1 is written as zero. lambda2 is still computed.
-   * - Rank one and lambda2
-     - lambda2 is taken from the rows of A u for column 1, also when the
-       rank-one rule replaces the column, so it stays the Rayleigh quotient
-       of the computed direction.
+
+The former rank-one threshold (column 1 at least 2^12 below column 0) is
+gone, because column 1 no longer carries an error that grows with
+sigma1 / sigma2. Column 1 is by construction orthogonal to column 0, so a
+tone whose sigma2 lies in the rounding of the input still gives a unitary V.
 
 Schedule
 --------
 
 The table gives the schedule at Nt = 8 and Nc = 2, which is also the schedule
 of every other Nt and Nc. Step 0 is the cycle after beat 3, and the four
-load beats come before it. A MAC issue at step n is in the accumulator at
-step n + 5. A CORDIC operation started at step n has its result at step
-n + 18. A wide second operand (more than 12 bits) takes two issues, its high
-and low six-bit halves.
+load beats come before it. A MAC issue at step s is in the accumulator at
+s + 5. Its bit length and rounded value are formed at s + 6, and the rounded
+value is captured at the end of that step and used from s + 7. A CORDIC
+operation started at step s has its result at s + 18. The square root is
+loaded at step 30 and takes 19 steps, and each reciprocal takes 17 steps
+after the step that loads it. An operand wider than the multiplier (n, m,
+gamma) is issued in two halves split at bit 17. ch is kept in the column 1
+slots of ``v_data``, which are free while the stage works and are
+overwritten row by row in the last pass, after each row's last read.
 
 .. list-table::
    :header-rows: 1
@@ -292,120 +437,183 @@ and low six-bit halves.
      -
    * - 0 to 7
      - MAC
-     - \|H(0,k)\|^2 and \|H(1,k)\|^2, k = 0 to 7
+     - Issue \|H(0,k)\|^2 and \|H(1,k)\|^2 for n0 and n1
      - load
    * - 8 to 15
      - MAC
-     - H(0,k) conj(H(1,k)), k = 0 to 7
+     - Issue H(0,k) conj(H(1,k)) for g
      - load
    * - 12 to 13
      - scalar
-     - t, d and len(d)
+     - Form t = n0 + n1, pivot, select n and m
      - MAC
+   * - 15 to 32
+     - divider
+     - Reciprocal of n, normalized
+     - pivot
+   * - 16 to 19
+     - MAC
+     - Issue n m, four partial products
+     - pivot
    * - 20 to 22
-     - shifter
-     - gh
+     - length, shifter
+     - Capture gamma, form g_hat
      - MAC
+   * - 21 to 23
+     - MAC
+     - Issue -\|gamma\|^2, three partial products
+     - gamma
    * - 23 to 40
      - CORDIC
-     - Vectoring of gh
-     - gh
-   * - 41 to 42, 47
-     - MAC, shifter
-     - K m x 1/K, mh
+     - Vector g_hat for K \|gamma\|
+     - g_hat
+   * - 24 to 55
+     - MAC
+     - Pass 1 of c = n b - gamma a, four issues a row
+     - gamma
+   * - 28 to 30
+     - length, shifter
+     - Capture det, shift the radicand
+     - MAC
+   * - 31 to 49
+     - root
+     - Square root of det, one bit a step
+     - det
+   * - 56
+     - MAC
+     - Issue K \|gamma\| x 1/K
      - CORDIC
-   * - 48 to 49
-     - shifter
-     - Joint shift, dn and mn
-     - mh
-   * - 50 to 67
+   * - 62
+     - length
+     - Largest part of c, shift of c
+     - MAC
+   * - 63 to 64
+     - length, shifter
+     - Bring r_a, r_b, r_d to one scale
+     - m_hat, root
+   * - 65 to 66
+     - MAC
+     - Issue X = r_a^2 + r_b^2 - r_d^2 and Y = 2 r_b r_d
+     - r
+   * - 67 to 98
+     - MAC
+     - Pass 2 of c, ch(k) written into the column 1 slot of row k at
+       76 + 4k
+     - c shift
+   * - 72 to 73
+     - length, shifter
+     - Bring X and Y to one scale
+     - MAC
+   * - 74 to 91
      - CORDIC
-     - Vectoring of (dn, mn)
-     - dn, mn
-   * - 68 to 76
-     - MAC, shifter
-     - theta, K rho x 1/K, rho and lambda1
+     - Vector (X, Y) for K Delta and 2 theta
+     - X, Y
+   * - 93
+     - scalar
+     - Round theta = (2 theta + 1) >> 1
      - CORDIC
-   * - 69 to 86
+   * - 94 to 111
      - CORDIC
-     - Rotation by theta
+     - Rotate (1/K, 0) by theta for cos and sin
      - theta
-   * - 87 to 95
-     - MAC, shifter
-     - w0 and w1
-     - c, s
-   * - 94 to 103
-     - MAC, shifter
-     - p and ph of column 0
-     - w
-   * - 104 to 116
-     - MAC, shifter
-     - u conj(ph), twice: first for the size, then to keep
-     - ph
-   * - 116 to 131
+   * - 99
      - MAC
-     - Pass 1 of column 0, row maxima and upper-row counts at 123 to 137
-     - u'
-   * - 132 to 147
+     - Issue K Delta x 1/K
+     - CORDIC
+   * - 106
      - MAC
-     - Pass 2 of column 0, V(k,0) written at 139 to 153
-     - row maxima
-   * - 148 to 156
-     - MAC, shifter
-     - p and ph of column 1 (row 0 when column 0 is degenerate)
-     - degenerate test
-   * - 153 to 161
-     - MAC, shifter
-     - Rank-one row pair: \|v\|^2 kept at 159, -a v at 161
-     - V(k,0)
-   * - 157 to 169
-     - MAC, shifter
-     - u conj(ph) of column 1, twice
-     - ph
-   * - 169 to 184
+     - Issue Delta x 2^33 / n
+     - Delta, divider
+   * - 112 to 114
      - MAC
-     - Pass 1 of column 1, row maxima at 176 to 190
-     - u'
-   * - 185 to 188, 193 to 196
-     - MAC, shifter
-     - N = \|u'\|^2 of column 1, kept at 193, normalized to D at 196
-     - u'
-   * - 189 to 204
+     - Issue (cos, sin) m as one complex product, then cos conj(g) and
+       sin conj(g)
+     - cos, sin
+   * - 113
+     - scalar
+     - Form lambda1 = (t + Delta + 1) >> 1
      - MAC
-     - Pass 2 of column 1, V(k,1) (or the rank-one row pair) written at
-       196 to 210
-     - row maxima
-   * - 197 to 213
+   * - 114
+     - length
+     - Bit length of lambda1 for its normalization
+     - lambda1
+   * - 115 to 132
      - divider
-     - q = 2^30 / D, rounded half up
-     - D
-   * - 196 to 214
-     - squarer
-     - Energy E of column 1, two parts per row
-     - V(k,1)
-   * - 205 to 222
+     - Reciprocal of lambda1, normalized
+     - lambda1
+   * - 122
+     - MAC
+     - Issue Ka0 and Ka1 together as sqrt(det) (cos m, -sin m)
+     - weights
+   * - 130 to 131
+     - MAC
+     - Issue row r of column 0
+     - Ka, Kc
+   * - 132 to 135
+     - MAC
+     - Issue rows r and 0 of column 1
+     - Ka, Kc
+   * - 136
+     - MAC
+     - Issue det x 2^33 / lambda1
+     - divider
+   * - 142 to 143
+     - shifter
+     - Round lambda2, then take the minimum with lambda1
+     - MAC
+   * - 139 to 140
+     - MAC
+     - Issue Ka conj(p0) and Kc conj(p0)
+     - p0
+   * - 142 to 145
+     - MAC
+     - Issue Ka conj(p1) and Kc conj(p1) for both phase rows
+     - p1
+   * - 148 to 163
+     - MAC
+     - Pass 1 of column 0, two issues a row
+     - turned coefficients
+   * - 164 to 179
+     - MAC
+     - Pass 2 of column 0, V(k, 0) written at 172 + 2k
+     - column 0 shift
+   * - 171
+     - scalar
+     - Degenerate test, choose the phase row of column 1
+     - pass 1 lengths
+   * - 180 to 195
+     - MAC
+     - Pass 1 of column 1
+     - degenerate test
+   * - 196 to 197
+     - MAC
+     - Issue \|v\|^2 and -a v of the rank-one row pair
+     - V(k, 0)
+   * - 198 to 213
+     - MAC
+     - Pass 2 of column 1, V(k, 1) written at 206 + 2k
+     - column 1 shift
+   * - 214 to 220
      - load
-     - ``load_ready`` high, the next tone may load
+     - Raise load_ready, the next tone may load. Nt and Nc come from
+       ``v_meta`` to the end
      - last read of the tone
-   * - 215 to 222
-     - MAC, shifter
-     - (E >> 14) q, lambda2 at 221, the minimum with lambda1 at 222
-     - E, q
-   * - 223
+   * - 221
      - control
-     - ``v_valid`` rises, the next tone may start
+     - Raise v_valid
      - last write
 
-The MAC takes 119 issues in the 223 steps and the CORDIC is busy in 54. The
-chain of three CORDIC operations (steps 23 to 86) is the longest serial part
-at the start, and the column passes, the energy and the final product fill
-the rest. Column 1's second pass follows its first directly, because the
-rank-one row pair is formed earlier from column 0 and the pass no longer
-waits for the rank-one test. The reference model holds the same table
-(``SCHEDULE`` in the model, whose step names match the sequencer's
-constants). It counts 227 cycles from beat 0 to ``v_valid``
-(``cycles_per_tone``) and 224 cycles between tone starts (``tone_interval``),
-which is within the angle engine's 225.
+The MAC takes 175 issues in the 221 steps and the CORDIC is busy in 54. The
+longest serial chain runs from the norm sums through the square root of det
+(captured at step 50), the Jacobi vectoring and rotation (steps 74 to 111)
+and the weights to the output passes, which are MAC-bound from step 130.
+Column 1's passes wait for the degenerate test of column 0, so both phase
+rows of column 1 are turned in advance and selected at step 171. The
+reference model holds the step constants of the table (``STEPS``, whose
+names are the sequencer's constants, and the unit test compares the two). It
+counts 225 cycles from beat 0 to ``v_valid`` (``cycles_per_tone``) and 222
+cycles between tone starts (``tone_interval``), which is within the angle
+engine's 225, so the lane's rate is unchanged.
 
 Units
 -----
@@ -417,135 +625,193 @@ Units
    * - Module
      - Function
    * - ``cbf_complex_mac``
-     - Four 18 x 12 multipliers, each split into 18 x 6 halves that are
-       registered before they are joined, then the real and imaginary sums
-       and a 36-bit accumulator: five stages from issue to accumulator.
-       Modes: X Y, X conj(Y), and (\|X\|^2, \|Y\|^2) for the Gram diagonal.
-       A scale flag weights an issue by 64 for the high half of a wide
-       operand.
+     - Four 20 x 19 multipliers. The 19-bit operand is cut into slices of 6,
+       6 and 7 bits (the top one signed), whose partial products are
+       registered before they are joined. Then come the real and imaginary
+       sums, a left shift of the sum by 0 to 63 bits and a 64-bit
+       accumulator: five stages from issue to accumulator. Modes: X Y,
+       X conj(Y) and (\|X\|^2, \|Y\|^2). The shift places the high half of
+       a wide operand (17, 18 or 34) and aligns the two terms of a row.
    * - ``cbf_cordic``
-     - One micro-rotation per cycle on 20-bit x, y and z, vectoring or
-       rotation, 17 iterations
+     - Unchanged: one micro-rotation per cycle on 20-bit x, y and z,
+       vectoring or rotation, 17 iterations
    * - ``cbf_round_shift``
-     - Signed shift by a registered amount with round-half-up, 36-bit input,
-       32-bit (real lane) or 18-bit (imaginary lane) output
+     - Signed shift by a registered amount with round-half-up. Two instances
+       take the 64-bit accumulator hold register to a 37-bit real lane and a
+       19-bit imaginary lane, and a third takes sd to r_d (19 bits)
    * - ``cbf_bit_length``
-     - Bit length of an unsigned value
-   * - Squarer (in ``cbf_lane_math``)
-     - One 15-bit signed square per step in two halves (15 x 7 and 15 x 8),
-       registered before they are joined, then a 31-bit accumulator. It
-       takes the real part of a written row of column 1, then its imaginary
-       part.
-   * - Divider (in ``cbf_lane_math``)
-     - Restoring division of 2^31 + D by 2 D, one quotient bit per step over
-       17 steps, with the bits of D shifted in as the dividend's low part
+     - Bit length of an unsigned value, up to 64 bits
+   * - ``cbf_square_root``
+     - Restoring square root of 4 y for a 36-bit radicand y, 19 result bits
+       in 19 steps (31 to 49). The stage adds one and halves the result,
+       which gives sd, up to 2^18
+   * - ``cbf_reciprocal``
+     - Restoring divider for (2^34 + y) div (2 y), used twice: for n and for
+       lambda1. It forms 17 quotient bits in 17 steps and gives an 18-bit
+       result. Only y = 2^16 has a quotient of 2^17, which 17 bits cannot
+       hold, so a compare of the divisor with 2^16 selects the constant 2^17
 
-The sequencer keeps a second counter one step ahead of the step counter. The
-MAC operand selects, the tone entry indices and the shift amounts are decoded
-from it into registers, so a decoded step reaches the datapath from a
-flip-flop.
+The sequencer keeps a second counter one step ahead of the step counter, so a
+decoded step reaches the datapath from a flip-flop.
 
-Size and timing
----------------
+Size
+----
 
-Two trial syntheses of the stage alone give the figures below. The first is
-the project's synthesis, flat, without scan, onto the kit's LVT cells at the
-slow corner with a 900.9 ps clock and 27 ps of setup uncertainty. The second
-is a generic Yosys run (``synth -flatten``) that counts technology-free
-cells. Both are estimates: the project's own flow, placement and buffering
-will change them. The columns compare the stage before and after the
-lambda2, degenerate-rule and theta changes described above.
+The figures are synthesis counts after mapping.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 50 25 25
 
-   * - Figure
-     - Before
-     - After
-   * - Cells, project synthesis
-     - 13,336
-     - 14,241
-   * - Flip-flops
-     - 2,238
-     - 2,525
-   * - Area, um^2
-     - 1,783.5
-     - 1,960.3
-   * - Slack by the synthesis estimate of the layout
-     - +14 ps, MAC first multiplier stage
-     - -56 ps, MAC second multiplier stage and shifter to ``p_im``
-   * - Same, synthesis at high effort
-     - not run
-     - 0 ps (13,874 cells)
-   * - Cells, generic Yosys synthesis
-     - 16,785
-     - 19,013
+   * - Synthesis
+     - Cells
+     - Registers
+   * - The math stage on its own
+     - about 23,800
+     - about 3,870
+   * - The former Gram-matrix stage on its own
+     - about 14,200
+     - 2,534
+   * - The whole design with two lanes (``make synth``)
+     - 110,093
+     - 22,446
 
-The squarer, its accumulator, the divider, the row-pair registers and the
-wider operand selects add about 900 cells and 290 flip-flops. None of them is
-on a critical path. A static timing run on the synthesized netlist, without
-wires, gives the new registers a worst slack of +79 ps (the squarer's first
-stage, 15 x 8 bits), against +11 ps for the MAC in the same netlist. The
-paths that miss in the estimate above are unchanged logic, and their slack
-moves by tens of picoseconds from one synthesis run to the next. The CORDIC's
-rotation starts from a registered theta, so the rounding adder stays out of
-its angle path.
-
-The stage remains well above the 8,000 to 10,000 cells planned for one math
-stage. The tone and output registers alone hold 960 flip-flops with load
-enables, and the four multipliers with their pipeline registers take most of
-the MAC. The load enables of the tone register fan out to 256 flip-flops
-from ``load_valid`` and are left to the buffering of the project's flow.
+The stage is about 7,800 cells above its goal of 16,000 cells. No placed or
+routed timing of the stage is given here.
 
 Verification
 ------------
 
-``tests/unit/math/run.py`` runs every check below and prints PASS only if all
-pass. The Verilator testbench (``tb_lane_math.sv``) feeds tones through the
-load interface and compares ``v_data``, both lambdas and ``v_meta`` bit for
-bit with the vectors that ``gen_vectors.py`` writes from the model into
-``tests/cases/unit_math_directed.hex``, ``tests/cases/unit_math_random.hex``
-and ``tests/cases/unit_math_special.hex``.
+``tests/unit/math/accuracy.py`` draws tones with a set sigma2 / sigma1,
+H = U diag(1, ratio) W^H with random unitary U and W, scaled to a random peak
+of 200 to 2047 and normalized as ingest does (12-bit parts, shared exponent).
+A sixth of the tones fall on each shape (Nt 2, 4, 8 with Nc 1 and 2). The
+"zero column" tones have chain 1 silent. It runs the model and numpy's SVD on
+the same integers and prints the worst errors in rad:
+
+* column: the angle between a model column and the float column, ignoring
+  the column's phase, over the Nc columns;
+* phased: the same with both columns normalized to a real, non-negative last
+  row, which adds the phase error of a small last-row entry;
+* psi and phi times the entry's size: the 802.11 Givens angles of both
+  matrices by a floating-point decomposition;
+* subspace: the largest principal angle between the two-column spaces;
+* lambda2: the relative error where lambda2 >= 1024 LSB^2, and the absolute
+  error in LSB^2 below.
+
+It fails (exit 1) when the column or subspace angle exceeds 1.0e-3 rad or
+psi exceeds 1.5e-3 rad, at any ratio. Half a step of the MU psi codebook
+(7 bits) is pi / 512 = 6.1e-3 rad. The phased and phi figures are reported
+without a bound: they carry the phase error of a small reference entry, of
+the last row or of an earlier row in the decomposition, which does not depend
+on sigma2 / sigma1. With equal singular values V is not unique, so only the
+subspace is compared.
+
+The run ``python3 tests/unit/math/accuracy.py --count 2000`` (seed 5,
+2,000 tones a ratio) gave:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 12 16 10 10 10 10 10 10 12
 
-   * - Check
-     - Result of the run of ``tests/unit/math/run.py``
-   * - Directed tones (degenerate cases, input extremes, a strong nearly
-       rank-one tone, small upper rows with a large energy)
-     - 19 of 19 bit-exact
-   * - Random tones, beats back to back, ``v_ready`` high
-     - 600 of 600 bit-exact; 227 cycles from beat 0 to ``v_valid`` for a
-       tone that found the stage idle, 223.97 cycles between beat 0s on
-       average
-   * - Random tones, random beat gaps and ``v_ready`` stalls
-     - 600 of 600 bit-exact
-   * - Random tones on the degenerate paths (rank one, zero last rows,
-       sparse tones, column 0 on the last antenna)
-     - 300 of 300 bit-exact; 102 take the rank-one rule, 52 the degenerate
-       column rule, 78 have g01 = 0 and 3 are zero tones
-   * - Output guarantees of every expected result in the three case files
-     - No fault in 919 tones
-   * - Further random tones from another seed
-     - 2,000 of 2,000 bit-exact
-   * - One expected digit changed
-     - The testbench reports FAIL
-   * - RTL step constants against the model's schedule
-     - Equal, and reported as different when one constant is moved
-   * - Committed vectors against a fresh run of the generator
-     - Equal, and a changed copy is told apart
+   * - sigma2 / sigma1
+     - Measured ratio
+     - Column
+     - Phased
+     - psi
+     - phi x size
+     - Subspace
+     - lambda2
+     - lambda2 below 1024
+   * - 1
+     - 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2.0e-4
+     - 2.4e-5
+     - 0
+   * - 2^-2
+     - 0.25
+     - 2.8e-4
+     - 1.3e-3
+     - 5.5e-4
+     - 2.5e-3
+     - 2.1e-4
+     - 7.3e-5
+     - 0
+   * - 2^-4
+     - 0.060 to 0.064
+     - 2.3e-4
+     - 1.8e-3
+     - 1.2e-3
+     - 1.8e-3
+     - 1.8e-4
+     - 9.7e-5
+     - 0
+   * - 2^-6
+     - 0.014 to 0.018
+     - 2.4e-4
+     - 7.1e-4
+     - 1.1e-3
+     - 4.5e-3
+     - 1.9e-4
+     - 5.2e-4
+     - 0.49
+   * - 2^-8
+     - 0.0027 to 0.0059
+     - 2.3e-4
+     - 1.4e-3
+     - 8.6e-4
+     - 1.6e-3
+     - 2.0e-4
+     - none
+     - 0.50
+   * - 2^-10
+     - 1.5e-4 to 0.0036
+     - 2.3e-4
+     - 1.7e-3
+     - 7.1e-4
+     - 3.8e-3
+     - 2.0e-4
+     - none
+     - 0.50
+   * - 2^-12
+     - 2.5e-5 to 0.0030
+     - 2.0e-4
+     - 9.9e-4
+     - 8.0e-4
+     - 2.0e-3
+     - 2.0e-4
+     - none
+     - 0.50
+   * - Zero column
+     - 0
+     - 5.0e-4
+     - 1.1e-3
+     - 4.7e-4
+     - 1.5e-4
+     - 3.9e-8
+     - none
+     - 0
 
-The netlist of the trial synthesis in the previous section, simulated with
-the kit's cell models and without timing, matched the same case files bit
-for bit: 19 directed tones, 600 random tones back to back and with gaps, 300
-tones on the degenerate paths and 2,000 further random tones.
+The column and subspace errors stay at about 2e-4 rad (2^-12) from
+sigma2 / sigma1 = 2^-2 down to 2.5e-5, so they do not grow with
+sigma1 / sigma2. They are set by the 13-bit output format: rounding parts
+whose largest is 2^12 moves a column by up to 2 / 4096 = 4.9e-4 rad, which
+the zero-column row (column 0 is an exact integer direction) reaches. The
+measured ratio shows that the 12-bit rounding of the input lifts the nominal
+2^-10 and 2^-12 tones to at most 0.0036, while some reach 2.5e-5. lambda2
+below 1024 LSB^2 is off by at most half an LSB^2, its integer rounding.
 
-``test_model.py`` compares the model with a floating-point SVD of the same
-quantized tones (2,000 random complex Gaussian tones, nt 2 to 8, nc 1 or 2,
-seed 1), after scaling each model column to unit norm.
+The check was seen to fail twice: with ``--c-bits 8`` (ch rounded to 8 bits,
+300 tones a ratio) every ratio failed, with column errors of 4.5e-3 to
+6.7e-3 and psi errors up to 1.3e-2; with ``--bound 1e-4`` the same model
+failed on the subspace at 2^-12 and on the zero column.
+
+``tests/unit/math/test_model.py`` (2,000 random complex Gaussian tones,
+nt 2 to 8, nc 1 or 2, seed 1) passes with the new model:
 
 .. list-table::
    :header-rows: 1
@@ -555,70 +821,32 @@ seed 1), after scaling each model column to unit norm.
      - Worst
      - Median
    * - Column 0, \|v_model^H v_float\| (2,000 tones)
-     - 1 - 2.2e-8
-     - 1 - 3.0e-9
+     - 1 - 2.3e-8
+     - 1 - 3.8e-9
    * - Column 1, \|v_model^H v_float\| (1,023 tones with nc = 2)
-     - 1 - 1.0e-6
-     - 1 - 4.9e-9
+     - 1 - 3.1e-8
+     - 1 - 4.2e-9
    * - Lambda error relative to lambda1
-     - 2.5e-4
-     - 2.3e-5
+     - 6.0e-5
+     - 1.2e-5
    * - lambda2 error relative to lambda2, for lambda2 > lambda1 / 100
-     - 5.6e-4
-     - 6.1e-5
+     - 6.8e-5
+     - 1.2e-5
 
-The same script runs the directed degenerate tones, checks the output
-guarantees of every tone (rows at and above nt zero, parts below 2^14, column
-norms at most 2^15, real non-negative last row of column 0, lambda order) and
-reports FAIL when the model's columns are swapped.
+Its ``--sweep 1000`` run on strong tones gives a worst column 1 angle of
+0.01 degrees at sigma2 / sigma1 = 2^-7, 2^-8 and 2^-11, against 0.82, 1.65
+and 88 degrees for the former method, and a lambda2 error of at most
+0.024 dB where lambda2 is above the integer resolution. The same script
+still reports FAIL when the model's columns are swapped, and its directed
+degenerate tones pass.
 
-Accuracy bounds
----------------
-
-lambda1 carries the CORDIC's relative error of about 2^-15. lambda2 carries
-a relative error from the rounding of column 1 to 13 bits and of E to 17
-bits, below 2^-10 and at most 5.6e-4 in the random run above, plus the term
-eps^2 lambda1 for a direction error eps of column 1. That term stays below
-one LSB^2 for every tone that 12-bit inputs allow, so lambda2 holds a few
-parts in 10^4 down to the integer resolution of the result. For the strong
-tone with H(0,.) = (2000, 1000) and H(1,.) = (1000, 516), lambda2 is 163,
-against 163.42 from the floating-point SVD, where (t - rho) / 2 gave 0.
-
-Column 1 loses accuracy as sigma2 / sigma1 falls, because a rounding error
-of w of about 2^-16 reaches column 1 multiplied by sigma1 / sigma2. The
-median angle error is about 2^-15.5 sigma1 / sigma2 radians and the worst
-about four times more. The worst case therefore reaches one step of the MU
-codebooks' finest angles (pi / 256, 0.7 degrees) near
-sigma2 / sigma1 = 2^-7, and the median near 2^-9. Below about 2^-11 the
-rank-one rule replaces the column by a vector orthogonal to column 0, which
-is exact for Nt = 2 but an arbitrary direction of the orthogonal complement
-for larger Nt. Moving the rank-one threshold up to 2^-7 would therefore not
-help above Nt = 2, and it is left at 2^-11.
-
-``test_model.py --sweep 1000`` builds strong tones (largest part 2000) with
-a fixed sigma2 / sigma1 and random singular vectors, nt 2 to 8, and compares
-the model with a floating-point SVD of the quantized tone. The third column
-repeats the lambda2 figure with the former (t - rho) / 2.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - sigma2 / sigma1
-     - lambda2 error, median and largest
-     - Same with (t - rho) / 2
-     - Column 1 angle, median and worst
-   * - 2^-7
-     - +0.000 dB, 0.007 dB
-     - -1.74 dB, with lambda2 = 0 on some tones
-     - 0.20, 0.82 degrees
-   * - 2^-8
-     - +0.000 dB, 0.024 dB
-     - lambda2 = 0 on most tones
-     - 0.36, 1.65 degrees
-   * - 2^-11
-     - +0.008 dB, while lambda2 of about 1.5 LSB^2 is set by the integer
-       rounding of the result
-     - lambda2 = 0 on most tones
-     - 3.1 degrees, and up to 88 degrees where the rank-one rule replaces
-       the column
+``tests/unit/math/run.py`` compares the RTL with the model under Verilator.
+The run ``MATH_BUILD=<folder> python3 tests/unit/math/run.py`` passed all 13
+items. The step constants and the case files matched the model and its
+generator, and the RTL was bit-exact on 19 directed tones, on 600 random
+tones back to back and again with beat gaps and ``v_ready`` stalls, on 300
+tones on the degenerate paths and on 2,000 further random tones (seed 99).
+With consecutive beats ``v_valid`` came 225 cycles after beat 0, and up to
+229 when a loaded tone waited for the hand-off. In the same run the step
+check failed on a moved constant and the testbench failed on a corrupted
+expected value, as they should.

@@ -45,7 +45,8 @@ Targets
    * - Throughput
      - one 8x2 tone per 256 cycles in each lane, sustained
    * - Size
-     - about 80,000 standard cells with four lanes, and 18 SRAM macros
+     - about 80,000 standard cells (estimate), 18 SRAM macros; two lanes
+       accepted after trial synthesis
 
 Architecture
 ------------
@@ -80,10 +81,11 @@ sends the report.
    * - ``cbf_lane`` (x ``LANES``)
      - Math stage and angle stage, an output queue and the lane's clock gate
    * - ``cbf_lane_math``
-     - The exact 2x2 Gram matrix of the tone on a pipelined complex
-       multiply-accumulate, a CORDIC-based complex Jacobi step that
-       diagonalizes it, V = H^H W, and the phase normalization of V's last
-       row (see the note below)
+     - The QR of H^H, evaluated in closed form on exact integers on a
+       pipelined complex multiply-accumulate, a CORDIC-based complex Jacobi
+       step on the 2x2 factor R, V formed from Q on the same
+       multiply-accumulate, and the phase normalization of V's last row
+       (see the note below)
    * - ``cbf_angle_engine``
      - A phi and a psi vectoring loop with their followers, gain correction
        and the codebook quantizers
@@ -108,14 +110,13 @@ so the block delivers one tone every 128 cycles.
 .. note::
 
    The specification names a Householder QR of H^H followed by a Jacobi step
-   on the 2x2 triangular factor R. The math stage instead accumulates the
-   Gram matrix G = H H^H exactly (it fits 28 bits) and applies the Jacobi
-   step to G. Because R^H R = G, both give the same V and singular values,
-   and the exact integer G loses nothing that the QR would keep. The change
-   removes the square roots, reciprocals and reflector passes that made the
-   planned schedule count 225 to 290 cycles, and the stage now starts a
-   tone every 224 cycles. It is a departure from the wording of the specification, listed
-   in :doc:`design_review` as item A1, and stands until it is accepted.
+   on the 2x2 triangular factor R. The math stage evaluates that QR in closed
+   form on exact integers, which gives the R and the first two columns of Q
+   of a Householder QR up to the sign of column 1, and applies the Jacobi
+   step to R. It applies no reflector entry by entry, because in fixed point
+   the rounding of the weaker column's cancellation would grow with
+   sigma1 / sigma2 (:doc:`math_stage`). Whether the closed form meets the
+   specification's wording stays open as item A1 in :doc:`design_review`.
 
 Memories
 --------
@@ -157,8 +158,11 @@ Cycle budget
 ------------
 
 A lane must finish one 8x2 tone every 256 cycles, sustained across
-back-to-back soundings, which is one tone every 64 cycles with four lanes.
-Both lane stages are scheduled within 240 cycles at Nt = 8 and Nc = 2. The
+back-to-back soundings, which is one tone every 128 cycles with the two
+lanes of this design. Both lane stages are scheduled within 240 cycles at
+Nt = 8 and Nc = 2. The
+math stage takes 225 cycles from its first load beat to its result and
+starts a tone every 222 cycles, and the angle engine takes 225. The
 remaining 6% covers configuration beats, the ring hand-over and arbitration
 stalls. The schedule tables are in :doc:`math_stage` and :doc:`angle_engine`,
 and the reference model counts them. The lane's schedule does not depend on
@@ -286,9 +290,10 @@ whatever the netlist asks for.
      - Report buffer: two mirrored pairs of 256x256 macros with a 12 um pin
        channel, then the delta macro
    * - South strip, from the west
-     - Lane 0, lane 1, ingest (under the middle of the channel buffer),
-       lane 2, lane 3, SNR unit, packer and streamer (under the report
-       buffer)
+     - Lane 1 and lane 0 under the channel buffer, with the channel buffer's
+       read registers and ingest in a band along the macros' south edge,
+       then the SNR unit, the packer (under the report buffer) and the
+       streamer (at the east end, beside the report pins)
    * - West edge
      - ``core_clk``, ``core_rst_n``, ``scan_*``, the reset registers and the
        clock entry
@@ -301,6 +306,12 @@ Macros take only R0 and MY, so their M4 pins stay on an east or west edge.
 Back-to-back macros without pins between them are spaced so that no row
 between them is too short for taps, or the gap gets a placement blockage.
 
+The placer is not guided. It puts the units in data-flow order along the
+strip by itself, because the bank mux of the channel buffer is folded into a
+west and an east half and each lane's wide internal buses keep the lane in
+one piece (``doc/images/chebec_cbf_units.png``, drawn by
+``make doc/images/chebec_cbf_units.png``).
+
 The power grid has M1 and M2 rails, a mesh of M8 (horizontal) and M9
 (vertical) straps whose M9 straps are the block's supply pins, via stacks
 between them, and macro grids that reach the macros' M4 supply pins. One VDD
@@ -308,4 +319,9 @@ and VSS pair is centred on each macro pin channel and each pocket beside a
 small macro, because the rails there are boxed in by macros and no other
 strap reaches them. The other pairs fill the length so that no two stand more
 than 30 um apart. The plan's 60 um left a static drop of 4.1% on the 18 nm
-rails of the strip (``runs/signoff_first.rst``).
+rails of the strip (``runs/signoff_first.rst``). The M9 straps are 0.6 um
+wide in pairs 2.2 um across. Every rail climbs to each strap of its net
+through a via stack whose M4 and M6 landings block horizontal tracks, so
+wider straps cost routing in the strip (``runs/congestion.rst``), and the
+straps feed the drop analysis along their whole length, so their width adds
+no drop.
