@@ -18,6 +18,7 @@
     "rtl/cbf_psi_quantize.v",
     "rtl/cbf_quadrant_rotate.v",
     "rtl/cbf_quadrant_select.v",
+    "rtl/cbf_reciprocal.v",
     "rtl/cbf_reg_slice.v",
     "rtl/cbf_reset_tree.v",
     "rtl/cbf_rotate32.v",
@@ -28,6 +29,7 @@
     "rtl/cbf_sram_256x128.v",
     "rtl/cbf_sram_256x256.v",
     "rtl/cbf_sram_256x32.v",
+    "rtl/cbf_square_root.v",
     "rtl/cbf_streamer.v",
     "rtl/cbf_vectoring_loop.v",
     "rtl/chebec_cbf.v"

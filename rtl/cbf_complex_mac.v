@@ -6,13 +6,13 @@ module cbf_complex_mac (
     input                    issue,
     input      [1:0]         mode,
     input                    clear,
-    input                    scale,
-    input      signed [17:0] x_re,
-    input      signed [17:0] x_im,
-    input      signed [11:0] y_re,
-    input      signed [11:0] y_im,
-    output reg signed [35:0] acc_re,
-    output reg signed [35:0] acc_im
+    input      [5:0]         shift,
+    input      signed [19:0] x_re,
+    input      signed [19:0] x_im,
+    input      signed [18:0] y_re,
+    input      signed [18:0] y_im,
+    output reg signed [63:0] acc_re,
+    output reg signed [63:0] acc_im
 );
 
     localparam MODE_MUL  = 2'd0;
@@ -21,105 +21,112 @@ module cbf_complex_mac (
 
     reg [3:0] valid;
 
-    // Operand registers, one pair per multiplier; power mode squares the tone entries
+    // Operand registers, one pair per multiplier; power mode squares each part
     wire               power = (mode == MODE_POW);
-    wire signed [17:0] y_re_wide = {{6{y_re[11]}}, y_re};
-    wire signed [17:0] y_im_wide = {{6{y_im[11]}}, y_im};
+    wire signed [19:0] y_re_wide = {y_re[18], y_re};
+    wire signed [19:0] y_im_wide = {y_im[18], y_im};
 
-    reg signed [17:0] a0;
-    reg signed [17:0] a1;
-    reg signed [17:0] a2;
-    reg signed [17:0] a3;
-    reg signed [11:0] b0;
-    reg signed [11:0] b1;
-    reg signed [11:0] b2;
-    reg signed [11:0] b3;
+    reg signed [19:0] a0;
+    reg signed [19:0] a1;
+    reg signed [19:0] a2;
+    reg signed [19:0] a3;
+    reg signed [18:0] b0;
+    reg signed [18:0] b1;
+    reg signed [18:0] b2;
+    reg signed [18:0] b3;
     reg [1:0]         mode_0;
     reg               clear_0;
-    reg               scale_0;
+    reg [5:0]         shift_0;
 
     always @(posedge clk) begin
         a0      <= x_re;
-        b0      <= power ? x_re[11:0] : y_re;
+        b0      <= power ? x_re[18:0] : y_re;
         a1      <= x_im;
-        b1      <= power ? x_im[11:0] : y_im;
+        b1      <= power ? x_im[18:0] : y_im;
         a2      <= power ? y_re_wide : x_re;
         b2      <= power ? y_re : y_im;
         a3      <= power ? y_im_wide : x_im;
         b3      <= power ? y_im : y_re;
         mode_0  <= mode;
         clear_0 <= clear;
-        scale_0 <= scale;
+        shift_0 <= shift;
     end
 
-    // Multiply stage 1: halves of the second operand
-    reg signed [24:0] low0;
-    reg signed [24:0] low1;
-    reg signed [24:0] low2;
-    reg signed [24:0] low3;
-    reg signed [23:0] high0;
-    reg signed [23:0] high1;
-    reg signed [23:0] high2;
-    reg signed [23:0] high3;
+    // Multiply stage 1: three six-bit slices of the second operand
+    reg signed [26:0] low0;
+    reg signed [26:0] low1;
+    reg signed [26:0] low2;
+    reg signed [26:0] low3;
+    reg signed [26:0] mid0;
+    reg signed [26:0] mid1;
+    reg signed [26:0] mid2;
+    reg signed [26:0] mid3;
+    reg signed [26:0] high0;
+    reg signed [26:0] high1;
+    reg signed [26:0] high2;
+    reg signed [26:0] high3;
     reg [1:0]         mode_1;
     reg               clear_1;
-    reg               scale_1;
+    reg [5:0]         shift_1;
 
     always @(posedge clk) begin
         low0    <= a0 * $signed({1'b0, b0[5:0]});
         low1    <= a1 * $signed({1'b0, b1[5:0]});
         low2    <= a2 * $signed({1'b0, b2[5:0]});
         low3    <= a3 * $signed({1'b0, b3[5:0]});
-        high0   <= a0 * $signed(b0[11:6]);
-        high1   <= a1 * $signed(b1[11:6]);
-        high2   <= a2 * $signed(b2[11:6]);
-        high3   <= a3 * $signed(b3[11:6]);
+        mid0    <= a0 * $signed({1'b0, b0[11:6]});
+        mid1    <= a1 * $signed({1'b0, b1[11:6]});
+        mid2    <= a2 * $signed({1'b0, b2[11:6]});
+        mid3    <= a3 * $signed({1'b0, b3[11:6]});
+        high0   <= a0 * $signed(b0[18:12]);
+        high1   <= a1 * $signed(b1[18:12]);
+        high2   <= a2 * $signed(b2[18:12]);
+        high3   <= a3 * $signed(b3[18:12]);
         mode_1  <= mode_0;
         clear_1 <= clear_0;
-        scale_1 <= scale_0;
+        shift_1 <= shift_0;
     end
 
-    // Multiply stage 2: join the halves
-    reg signed [29:0] product0;
-    reg signed [29:0] product1;
-    reg signed [29:0] product2;
-    reg signed [29:0] product3;
+    // Multiply stage 2: join the slices
+    reg signed [38:0] product0;
+    reg signed [38:0] product1;
+    reg signed [38:0] product2;
+    reg signed [38:0] product3;
     reg [1:0]         mode_2;
     reg               clear_2;
-    reg               scale_2;
+    reg [5:0]         shift_2;
 
     always @(posedge clk) begin
-        product0 <= $signed({high0, 6'd0}) + $signed({{5{low0[24]}}, low0});
-        product1 <= $signed({high1, 6'd0}) + $signed({{5{low1[24]}}, low1});
-        product2 <= $signed({high2, 6'd0}) + $signed({{5{low2[24]}}, low2});
-        product3 <= $signed({high3, 6'd0}) + $signed({{5{low3[24]}}, low3});
+        product0 <= $signed({high0, 12'd0}) + $signed({{6{mid0[26]}}, mid0, 6'd0}) + $signed({{12{low0[26]}}, low0});
+        product1 <= $signed({high1, 12'd0}) + $signed({{6{mid1[26]}}, mid1, 6'd0}) + $signed({{12{low1[26]}}, low1});
+        product2 <= $signed({high2, 12'd0}) + $signed({{6{mid2[26]}}, mid2, 6'd0}) + $signed({{12{low2[26]}}, low2});
+        product3 <= $signed({high3, 12'd0}) + $signed({{6{mid3[26]}}, mid3, 6'd0}) + $signed({{12{low3[26]}}, low3});
         mode_2   <= mode_1;
         clear_2  <= clear_1;
-        scale_2  <= scale_1;
+        shift_2  <= shift_1;
     end
 
-    // Form the real and imaginary parts
-    wire signed [30:0] p0 = {product0[29], product0};
-    wire signed [30:0] p1 = {product1[29], product1};
-    wire signed [30:0] p2 = {product2[29], product2};
-    wire signed [30:0] p3 = {product3[29], product3};
+    // Form the real and imaginary parts and place them by the product shift
+    wire signed [39:0] p0 = {product0[38], product0};
+    wire signed [39:0] p1 = {product1[38], product1};
+    wire signed [39:0] p2 = {product2[38], product2};
+    wire signed [39:0] p3 = {product3[38], product3};
+    wire signed [39:0] sum_re = (mode_2 == MODE_MUL) ? p0 - p1 : p0 + p1;
+    wire signed [39:0] sum_im = (mode_2 == MODE_MULC) ? p3 - p2 : p2 + p3;
+    wire signed [63:0] sum_re_wide = {{24{sum_re[39]}}, sum_re};
+    wire signed [63:0] sum_im_wide = {{24{sum_im[39]}}, sum_im};
 
-    reg signed [30:0] sum_re;
-    reg signed [30:0] sum_im;
+    reg signed [63:0] add_re;
+    reg signed [63:0] add_im;
     reg               clear_3;
-    reg               scale_3;
 
     always @(posedge clk) begin
-        sum_re  <= (mode_2 == MODE_MUL) ? p0 - p1 : p0 + p1;
-        sum_im  <= (mode_2 == MODE_MULC) ? p3 - p2 : p2 + p3;
+        add_re  <= sum_re_wide <<< shift_2;
+        add_im  <= sum_im_wide <<< shift_2;
         clear_3 <= clear_2;
-        scale_3 <= scale_2;
     end
 
-    // Accumulate, with the high half of a wide operand weighted by 64
-    wire signed [35:0] add_re = scale_3 ? {sum_re[29:0], 6'd0} : {{5{sum_re[30]}}, sum_re};
-    wire signed [35:0] add_im = scale_3 ? {sum_im[29:0], 6'd0} : {{5{sum_im[30]}}, sum_im};
-
+    // Accumulate
     always @(posedge clk) begin
         if (valid[3]) begin
             acc_re <= clear_3 ? add_re : acc_re + add_re;
