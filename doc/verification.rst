@@ -221,9 +221,14 @@ Runs
        (MU 9/7) and Nt 3 Nc 1 (SU 6/4), and two with antenna 2 unheard at
        Nt 6, so that a psi on the pi/2 axis feeds the next psi on both lanes;
        four consecutive tones each at Nt 4 Nc 2 (MU 9/7) and Nt 8 Nc 2
-       (SU 4/2) whose psi(Nt,2) operand is a few LSB below zero
+       (SU 4/2) whose psi(Nt,2) operand is a few LSB below zero; four Nt 3
+       tones whose chains cancel on antenna 1 against antenna 3, so that
+       column 1 is degenerate while column 2 has a large weight on the
+       stronger chain; four Nt 6 tones whose upper rows of column 1 lie just
+       above the degenerate threshold, with a row one bit shorter than the
+       longest after it
      - degenerate channels, second review cases 1 and 3, R5 (psi just
-       below 0)
+       below 0), the degenerate count
      - every beat against the model; the generator rebuilds V from the
        model's angles and checks the zero tones' indices and averages
    * - ``workload``
@@ -335,7 +340,8 @@ Results
 -------
 
 ``tests/run_bench.sh`` on the RTL with 2 lanes (``CBF_LANES`` in
-``cbf_config.vh``):
+``cbf_config.vh``), with the vectors written by ``tests/gen_cases.py`` from
+the model of the QR math stage (338 hand checks, none failed):
 
 .. list-table::
    :header-rows: 1
@@ -383,14 +389,14 @@ Results
      -
    * - ``degenerate``
      - pass
-     - 36,900
+     - 40,800
      -
    * - ``workload``
      - pass
      - 87,100
      - 112.50 cycles per tone, 225.0 per lane (at most 256)
 
-The eleven runs take about 3 s of simulation together.
+The eleven runs took 8.4 s of simulation together.
 
 The testbench was seen to fail on bad input: with one bit flipped in an
 expected beat of ``directed`` it reports that beat and ends with
@@ -401,10 +407,16 @@ Mutant survivors
 ----------------
 
 The sign-off mutant check (``signoff run signoff/chebec_cbf.toml --only
-mutants``, default draw) catches 27 of 30 mutants over all modules and 20 of
-20 in control logic, both before and after the psi tones of ``degenerate``
-were added. The three survivors cannot change a report beat for any legal
-input, for the reasons below, so no run catches them.
+lock,design,bench,coverage,mutants -j 4``, default draw) on the QR math stage
+catches 27 of 30 mutants over all modules (one more was proved equivalent and
+redrawn) and 18 of 20 in control logic (one set aside by the RAM rule). The
+first run caught 17 of 20 in control logic. Its survivor in the degenerate
+count of the math stage (``upper_below`` of lane 1, the match of a row one
+bit below the longest stuck at 0) is caught by the Nt 6 threshold tones that
+were then added to ``degenerate``. Four of the five survivors cannot change a
+report beat for any input, and the fifth changes V by less than the report
+can show, for the reasons below. The same run gave 99.6% line coverage (1,969
+of 1,976) and 99.2% branch coverage (1,159 of 1,168).
 
 .. list-table::
    :header-rows: 1
@@ -434,18 +446,234 @@ input, for the reasons below, so no run catches them.
        largest grid (320 MHz, Ng 4) has 997 grouped tones. A reset clears
        ``open``, and the first tone of every sounding loads the count with 1,
        so a sounding after a reset does not reach it either.
-   * - ``cbf_bit_length`` of the imaginary accumulator in lane 0's math
-       stage, bit 35 of the zero constant inverted
-     - Unreachable. The constant belongs to the term for bit 33, so only a
-       magnitude from 2^33 to 2^34 - 1 loses its length. The largest
-       imaginary product is the phase step's w times conj(p), with
-       \|w\| at most 2^16.5 and each part of p normalized to at most 2^15,
-       so it stays near 2^32, half of what the term needs. sin times g is
-       below 2^31 and the rank-one pair below 2^28, the column norms are
-       squared magnitudes, the gain, m and reciprocal products have real
-       operands only, and the tone products have 12-bit entries. Over the
-       eleven runs the monitor saw an imaginary length of at most 32 on
-       both lanes (the real part reaches 34).
+   * - ``cbf_bit_length`` of the root of det in lane 1 (``u_root_length``),
+       bit 13 stuck at 1 in the test for a length of 12
+     - Unreachable. The length feeds only the joint scale of r_a, r_b and
+       r_d, which takes the largest of the lengths of n, K m and the root.
+       A root of length 12 has no pre-shift (a shifted radicand gives a root
+       of at least 2^17), while n of a nonzero tone is at least 2^20,
+       because ingest leaves a part of at least 1024. Taking the root's
+       length as 0 then changes nothing.
+   * - The load of ``ka1z_re`` in lane 0's math stage, the step match stuck
+       at 1, so the register follows the shifter in every step
+     - Below the report's resolution. ``ka1z`` is the turned weight of a in
+       column 2 of a degenerate tone, used only when column 1's upper rows
+       are zeroed. Those rows are then at most about 2^-7 of the column, so the
+       upper parts of a and c are parallel to within that, and an error in
+       the weight of a moves column 2 along itself and along column 1,
+       which the angles do not carry. The math unit test catches the mutant
+       (the two C1 tones with a tiny entry mismatch by 2 LSB in V), and
+       ``degenerate`` with four Nt 3 tones whose column 2 has a large
+       weight on a still passes with it.
+   * - ``running`` stuck at 1 as the enable of the scalar registers, in the
+       logic of ``ph0_im`` of lane 1's math stage
+     - Unreachable. ``ph0_im`` loads only at step 137, and the step counter
+       moves only while the stage runs. Idle, it holds 0 after reset or its
+       final count after a tone.
+
+Math stage unit test
+--------------------
+
+The unit test checks ``cbf_lane_math`` on its own, bit for bit against the
+reference model, and the model against numpy's SVD. You run it with::
+
+    python3 tests/unit/math/run.py
+
+``MATH_BUILD`` sets the build folder (``build/math`` by default). The test
+prints each step as it runs and ends with a summary of its items and ``PASS``
+or ``FAIL``. Its testbench ``tb_lane_math`` loads every tone as soon as
+``load_ready`` allows and compares ``v_data``, ``v_lambda1``, ``v_lambda2``
+and ``v_meta`` with the case file. It also counts the tones whose meta beat
+arrived before the previous tone's result was taken.
+
+The case files ``tests/cases/unit_math_*.hex`` are written from the model by
+``tests/unit/math/gen_vectors.py``. After a change to the model you regenerate
+them with::
+
+    python3 tests/unit/math/gen_vectors.py
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Check
+   * - Step constants
+     - The ``STEP_`` constants of the RTL equal the model's schedule, and
+       the comparison fails when one constant is moved
+   * - Vectors
+     - The committed case files equal a fresh copy from the generator, and
+       a changed copy is told apart
+   * - Output guarantees
+     - Every expected result has zero rows at and above Nt, entries below
+       0.5, column norms of at most 1.0, a real non-negative last row in
+       column 0 and lambda1 >= lambda2
+   * - Model against numpy
+     - ``test_model.py``, 2,000 random tones, and a run with the model's
+       columns swapped that must fail
+   * - Accuracy sweep
+     - ``accuracy.py --count 2000`` must pass, and a run with ch rounded to
+       8 bits (``--c-bits 8``, 300 tones a ratio) must fail on the column
+       bound
+   * - Lint
+     - Verilator ``-Wall`` on the math stage's modules gives no error
+   * - Directed tones
+     - ``unit_math_directed.hex`` back to back, and every tone after the
+       first is loaded before the previous result is taken
+   * - Random tones
+     - ``unit_math_random.hex`` (600 tones) back to back and with random
+       beat gaps and ``v_ready`` stalls, ``unit_math_special.hex`` (300
+       tones on the degenerate paths) and 2,000 further tones of seed 99
+   * - Corrupted expectation
+     - One changed digit in an expected ``v_data`` must give ``MISMATCH``
+
+Directed tones
+~~~~~~~~~~~~~~
+
+The directed file holds the model's degenerate tones, the extremes of the
+input range (every entry -2048-2048j, 2047+2047j and -2048+2047j at Nt 2 and
+8) and the tones below, which come from the review of the math stage and from
+items C1 and C3. They go to the stage as written, with exponent 0. Each has a
+condition on the model's intermediate values, and the generator exits
+non-zero when a tone no longer meets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Tone (chain 0; chain 1)
+     - Covers
+   * - Nt 8, [1000+200j, -300+700j, 50-1200j, 800, -20+30j, 600+600j,
+       -900j, 100+100j]; silent
+     - det = 0 with chain 1 silent
+   * - Nt 2, silent; [1000+200j, -300+700j]
+     - det = 0 with chain 0 silent, so the pivot swaps the columns
+   * - Nt 4, every entry -2048-2048j
+     - det = 0 at full scale, n = 2^25
+   * - Nt 4, [-155+1537j, -720-1726j, 179-1707j, -278+264j];
+       [37-86j, -8-77j, 14+13j, 8+85j]
+     - sin(theta) rounds to 0 on a full-rank tone (2 theta = -1)
+   * - Nt 2, [512, 1]; [1+512j, 512]
+     - Root of det rounds up to 2^18
+   * - Nt 2, [1024, 1]; [1-512j, 256]
+     - The same root from a tone in ingest's range
+   * - Nt 2, [-2048, 0]; [100, 700]
+     - n = 2^22 on a full-rank tone, so the reciprocal is taken of exactly
+       2^16
+   * - Nt 8, [-2048]; silent
+     - n = 2^22 on a rank-one tone
+   * - Nt 8 Nc 1, zero tone
+     - Zero tone with one column
+   * - Nt 8 Nc 2, then Nt 2 Nc 1, then Nt 8 Nc 2
+     - The next tone's meta beat arrives during the last steps of the
+       current one, in both orders
+   * - Nt 3, [t, 0, 2000]; [2000 a] for a = 0.5 and 0.5j, t = 0 and 1
+     - C1, degenerate column 1 on antenna 3 and column 2 on antenna 1
+   * - Nt 4, [0, 0, 1800]; [1800 a] for a = 0.5, 0.5j, -0.7 and 0.3-0.3j
+     - C3, column 1 on antenna 3 and column 2 on antenna 1, with a zero
+       phase row
+   * - Nt 6, [900-100j, 300j, -1200+400j, 50, 700+700j];
+       [-200+300j, 1100, 600-900j, -40-80j, 300j]
+     - Zero phase-row entry in both columns of a full-rank tone
+
+The review tones with root 2^18 and with chain 0 silent are smaller than
+ingest would leave them. The stage takes them all the same, and the
+normalized tone with the same root covers ingest's range. The tone with
+chain 0 = [-2048, 0] has its root of det at 179,200 x 2^3, not at 2^18.
+
+The back-to-back order matters for the first pair. In a copy of the RTL that
+took Nt and Nc from the incoming meta word instead of ``v_meta``, the 8 x 2
+tone before the 2 x 1 tone mismatched (rows 7 and 8 of column 2 came out zero), while
+the 2 x 1 tone before an 8 x 2 tone still passed.
+
+Accuracy sweep
+~~~~~~~~~~~~~~
+
+``tests/unit/math/accuracy.py`` runs the model and numpy's SVD on tones with
+a set sigma2 / sigma1, as :doc:`math_stage` describes. It fails when a
+column's direction or the two-column subspace is more than 1.0e-3 rad off, or
+a psi angle more than 1.5e-3 rad, at any ratio. Half a step of the MU psi
+codebook is 6.1e-3 rad. The unit test runs it with 2,000 tones a ratio (seed
+5), which takes about 30 s. The worst figures of that run, in rad:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - sigma2 / sigma1
+     - Column
+     - Subspace
+     - psi
+   * - 1
+     - n/a
+     - 2.0e-4
+     - n/a
+   * - 2^-2
+     - 2.8e-4
+     - 2.1e-4
+     - 5.5e-4
+   * - 2^-4
+     - 2.3e-4
+     - 1.8e-4
+     - 1.2e-3
+   * - 2^-6
+     - 2.4e-4
+     - 1.9e-4
+     - 1.1e-3
+   * - 2^-8
+     - 2.3e-4
+     - 2.0e-4
+     - 8.6e-4
+   * - 2^-10
+     - 2.3e-4
+     - 2.0e-4
+     - 7.1e-4
+   * - 2^-12
+     - 2.0e-4
+     - 2.0e-4
+     - 8.0e-4
+   * - Zero column
+     - 5.0e-4
+     - 3.9e-8
+     - 4.7e-4
+
+The psi figure at 2^-4 (1.24e-3) has the least margin. With ch rounded to 8
+bits the same sweep (300 tones a ratio) failed at every ratio but the zero
+column, with column errors of 4.5e-3 to 6.7e-3 and psi errors up to 1.3e-2.
+
+Unit test results
+~~~~~~~~~~~~~~~~~
+
+``python3 tests/unit/math/run.py`` on the RTL of the QR math stage passed all
+16 items in 43 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Run
+     - Tones
+     - Result
+   * - Directed, back to back
+     - 40
+     - pass, 39 of 39 loaded before the previous result
+   * - Random, back to back
+     - 600
+     - pass, latency 225 to 229 cycles, tone interval 218 to 222
+   * - Random, gaps and stalls
+     - 600
+     - pass, latency 227 to 235 cycles
+   * - Degenerate paths
+     - 300
+     - pass
+   * - Further random, seed 99
+     - 2,000
+     - pass
+   * - Corrupted expectation
+     - 40
+     - fails as intended, ``MISMATCH`` at tone 0
+
+Verilator's lint gives 20 warnings (widths and unused bits) and no error.
 
 Limits
 ------

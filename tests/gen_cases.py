@@ -648,6 +648,38 @@ def degenerate_run(model):
         checks = [(position, check_indices("psi(%d,2) below 0" % nt, "psi2", {nt - 3: 0}))
                   for position in range(4)]
         run.sounding(model, nt, 2, 16, 20, codebook, directed=dict(enumerate(found)), checks=checks)
+
+    # Degenerate column 1 with a large weight on the stronger chain: the chains
+    # cancel on antenna 1 against antenna 3, so column 1 is exactly on antenna 3
+    # and column 2 is a sum of both terms
+    directed = {}
+    checks = []
+    strong = [([500, 0, 1000], [-500, 0, 1000]), ([500 + 300j, 0, 1000 - 200j], [-500 - 300j, 0, 1000 - 200j]),
+              ([600, 0, 1500], [-900, 0, 1000]), ([300j, 0, 1800], [-600j, 0, 900])]
+    for position, chains in enumerate(strong):
+        directed[position] = [[(int(complex(z).real), int(complex(z).imag)) for z in chain] + [(0, 0)] * 5
+                              for chain in chains]
+        label = "degenerate, both chains on antenna 1"
+        checks.append((position, check_on_antenna(label, 0, 2)))
+        checks.append((position, check_on_antenna(label, 1, 0)))
+    run.sounding(model, 3, 2, 16, 20, MU97, directed=directed, checks=checks)
+
+    # Upper rows of column 1 just above the degenerate threshold, where a row one
+    # bit shorter than the longest comes after it and tips the count
+    threshold = [
+        [[(3, 1), (-1, 2), (4, -1), (-3, 1), (1, -4), (1742, 0)], []],
+        [[(-4, 0), (2, 2), (1, 0), (-3, -1), (-3, 3), (1224, 0)], []],
+        [[(-4, -3), (-3, -2), (4, -1), (-2, -4), (0, 2), (1940, 0)], []],
+        [[(0, 3), (0, -1), (-2, 2), (-1, 3), (-2, 1), (1592, 0)],
+         [(-1, 4), (-3, 1), (2, -2), (3, 0), (4, 0), (-4, 0)]],
+    ]
+    directed = {position: [chain + [(0, 0)] * (8 - len(chain)) for chain in chains]
+                for position, chains in enumerate(threshold)}
+    for position, chains in directed.items():
+        exponent, h = model["ingest"].normalize(chains, 6)
+        if model["math"].lane_math_trace(h, 6, 2)["trace"]["degenerate"]:
+            model["issues"].append("degenerate: threshold tone %d is degenerate in the model" % position)
+    run.sounding(model, 6, 2, 16, 20, MU97, directed=directed)
     return run
 
 

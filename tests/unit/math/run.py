@@ -13,8 +13,11 @@ ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 BUILD = os.environ.get("MATH_BUILD", os.path.join(ROOT, "build", "math"))
 CASES = os.path.join(ROOT, "tests", "cases")
 RTL = ["cbf_lane_math.v", "cbf_complex_mac.v", "cbf_cordic.v", "cbf_round_shift.v",
-       "cbf_bit_length.v"]
+       "cbf_bit_length.v", "cbf_square_root.v", "cbf_reciprocal.v"]
 SIMULATOR = os.path.join(BUILD, "obj", "Vtb_lane_math")
+
+# Tones per ratio of the accuracy run, about 30 s
+ACCURACY_COUNT = 2000
 
 sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, HERE)
@@ -89,6 +92,23 @@ def simulate(cases, extra=()):
             print("  " + line)
     result = verdict(output)
     return code == 0 and result.startswith("PASS"), output
+
+
+def all_loaded_early(output):
+    """Every tone's meta beat came before the previous tone's result."""
+    found = re.search(r"^RESULT loaded_before_previous_result (\d+) of (\d+)", output, re.M)
+    if not found:
+        print("  no overlap count in the output")
+        return False
+    return int(found.group(2)) > 0 and found.group(1) == found.group(2)
+
+
+def accuracy(count, extra=()):
+    code, output = run([sys.executable, os.path.join(HERE, "accuracy.py"),
+                        "--count", str(count)] + list(extra))
+    for line in output.splitlines():
+        print("  " + line)
+    return code, output
 
 
 def check_steps(text=None):
@@ -198,6 +218,16 @@ def main():
     results.append(("model check fails on swapped columns",
                     code != 0 and verdict(output).startswith("FAIL")))
 
+    print("running the accuracy sweep against numpy")
+    code, output = accuracy(ACCURACY_COUNT)
+    results.append(("model accuracy against sigma2 / sigma1",
+                    code == 0 and verdict(output).startswith("PASS")))
+    print("running the accuracy sweep with ch rounded to 8 bits, which must fail")
+    code, output = accuracy(300, ["--c-bits", "8"])
+    results.append(("accuracy check fails on an 8-bit ch",
+                    code == 1 and verdict(output).startswith("FAIL")
+                    and "above the bound: column" in output))
+
     print("linting the RTL")
     clean, warnings = lint()
     print("  %d lint warnings" % warnings)
@@ -209,8 +239,10 @@ def main():
     else:
         directed = os.path.join(CASES, "unit_math_directed.hex")
         random_cases = os.path.join(CASES, "unit_math_random.hex")
-        ok, _ = simulate(directed)
+        ok, output = simulate(directed)
         results.append(("RTL directed tones", ok))
+        results.append(("directed tones loaded while the previous one finishes",
+                        all_loaded_early(output)))
         ok, _ = simulate(random_cases)
         results.append(("RTL random tones, back to back", ok))
         ok, _ = simulate(random_cases, ["+gaps=1", "+seed=3"])

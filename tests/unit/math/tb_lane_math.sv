@@ -47,6 +47,9 @@ module tb_lane_math;
     integer     errors;
     longint     cycle;
     longint     start_cycle [0:MAX_TONES - 1];
+    longint     meta_cycle [0:MAX_TONES - 1];
+    longint     result_cycle [0:MAX_TONES - 1];
+    integer     overlapped;
     longint     latency_max;
     longint     latency_min;
     longint     interval_max;
@@ -89,6 +92,9 @@ module tb_lane_math;
                 load_valid <= 1'b1;
                 load_beat  <= beat[1:0];
                 load_data  <= cases[t * FIELDS + beat][127:0];
+                if (beat == 3) begin
+                    meta_cycle[t] = cycle;
+                end
                 if (beat == 0) begin
                     start_cycle[t] = cycle;
                     if (t > 0 && gaps == 0) begin
@@ -126,6 +132,7 @@ module tb_lane_math;
                     $display("  meta     got %h exp %h", v_meta, cases[checked * FIELDS + 3][31:0]);
                 end
             end
+            result_cycle[checked] = cycle;
             if (cycle - start_cycle[checked] > latency_max) latency_max = cycle - start_cycle[checked];
             if (cycle - start_cycle[checked] < latency_min) latency_min = cycle - start_cycle[checked];
             checked = checked + 1;
@@ -174,6 +181,13 @@ module tb_lane_math;
             $display("FAIL time-out after %0d of %0d tones", checked, tones);
         end else begin
             $display("RESULT latency_beat0_to_v_valid min %0d max %0d", latency_min, latency_max);
+
+            // Count the tones whose meta beat came before the previous tone's result
+            overlapped = 0;
+            for (limit = 1; limit < tones; limit = limit + 1) begin
+                if (meta_cycle[limit] < result_cycle[limit - 1]) overlapped = overlapped + 1;
+            end
+            $display("RESULT loaded_before_previous_result %0d of %0d", overlapped, tones - 1);
             if (gaps == 0) begin
                 $display("RESULT tone_start_interval min %0d max %0d", interval_min, interval_max);
                 if (tones > 1) begin
