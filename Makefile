@@ -177,8 +177,12 @@ test:
 	bash tests/ci.sh
 
 # Whole sign-off of the final layout and the project's own checks
+# Whole sign-off, four checks at a time, which keeps a run of this size
+# within the machine's memory. SIGNOFF_ARGS takes --record or --release.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 signoff: final checks check-closure
-	signoff run signoff/chebec_cbf.toml --out $(BUILD)/signoff/chebec_cbf
+	signoff run signoff/chebec_cbf.toml --out $(BUILD)/signoff/chebec_cbf -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Picture of the routed layout for the README
 doc/images/chebec_cbf_layout.png: $(FLOW_BUILD)/6_final.def flow/image.tcl

@@ -165,7 +165,7 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Repair setup, then hold at both corners
-repair_timing -setup
+repair_timing -setup -skip_cell_moves
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

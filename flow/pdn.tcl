@@ -40,8 +40,14 @@ for {set i 0} {$i < [llength $row]} {incr i} {
 # Fill the rest so that pairs stand at most 30 um apart
 # The strip's rails reach M9 only where a pair crosses them, and with pairs
 # 60 um apart the static drop on the thin M1 and M2 rails read 4.1%.
-set strap_width 1.6
-set strap_spacing 1.6
+# Keep the M9 straps narrow
+# Every rail under a strap climbs to M9 through a via stack whose M6 landing
+# is as wide as the strap, and each one blocks a horizontal M6 track. With
+# 1.6 um straps, nine tenths of the global router's overflow stood within
+# 3 um of a pair. The straps are the block's supply pins and feed the drop
+# analysis along their whole length, so their width adds no drop of its own.
+set strap_width 0.6
+set strap_spacing 1.0
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 set largest_gap 30.0
 set centres [lsort -real $centres]
@@ -83,11 +89,14 @@ foreach row_object [$block getRows] {
 set clearance 3.0
 set m8_pitch 10.8
 # An add_pdn_stripe offset places the centre of the first strap, not its edge.
-set m8_offset [expr {$rows_top + $clearance + $strap_width / 2.0 - $core_bottom}]
+set m8_width 1.6
+set m8_spacing 1.6
+set m8_pair [expr {2 * $m8_width + $m8_spacing}]
+set m8_offset [expr {$rows_top + $clearance + $m8_width / 2.0 - $core_bottom}]
 set m8_room [expr {$core_top - 0.27 - $clearance - $rows_top - $clearance}]
-set m8_count [expr {int(floor(($m8_room - $pair_width) / $m8_pitch)) + 1}]
+set m8_count [expr {int(floor(($m8_room - $m8_pair) / $m8_pitch)) + 1}]
 if {$m8_count < 1} { error "pdn: no room for M8 straps above the rows" }
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $m8_pitch \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset [format %.3f $m8_offset] -number_of_straps $m8_count
 
 # Place the M9 pairs
@@ -105,7 +114,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 
 # Space the stacked cuts for the V6 and V8 rules
 # M6 and M7 shapes may be at most 0.64 um wide, so the stacks under the
-# 1.6 um straps keep to four cuts across.
+# straps keep to four cuts across.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -16,7 +16,8 @@ set density 0.65
 global_placement -density $density -skip_io
 stitch_scan_chains 16 1500 u_reset*
 
-# Place again with timing, now that the chains are wired
+# Place again with timing and routes, now that the chains are wired
+set_routing_reserve
 global_placement -density $density -timing_driven -routability_driven -skip_initial_place
 estimate_parasitics -placement
 
@@ -26,7 +27,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup on placement
-repair_timing -setup -setup_margin 0
+# Cells stay where the placer put them. The repair's own moves pull cells
+# off sagging rails towards the strap columns, where the via stacks already
+# take horizontal tracks.
+repair_timing -setup -setup_margin 0 -skip_cell_moves
 detailed_placement
 optimize_mirroring
 check_placement -verbose

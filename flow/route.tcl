@@ -7,18 +7,55 @@ read_sdc $::env(FLOW_SDC)
 set_wires
 
 # Route globally and repair on the routes
-set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_reserve
+
 global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 
 # Pick the mean clock arrival again on routed estimates
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+
+# Mend only the failing paths on the global routes
+# A full pass here resized some 4,500 cells for a handful of failing
+# endpoints and moved about 900 off the sagging rails towards the strap
+# columns, which nearly doubled the congested gcells under the straps.
+repair_timing -setup -few_cells -skip_cell_moves
+
+# Mend only real hold misses on the global routes
+# A positive aim also pads every end that meets hold narrowly: at 10 ps it
+# added some 1,600 buffers, most of them on scan hops, into the congested
+# strip, and at 5 ps still 1,100. The 5 ps that cover the flow's 4.4 ps of
+# optimism against sign-off (runs/timing_correlation.rst) are added on the
+# extracted routes after detailed routing.
+repair_timing -hold -hold_margin -1
 detailed_placement
 check_placement -verbose
+file delete $build_dir/reports/5_route_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
+
+# Stop on any overflow left by global routing
+set report [open $build_dir/reports/5_route_congestion.rpt]
+set overflow [regexp -all -line {^violation type:} [read $report]]
+close $report
+# A figure listed under route-overflow in signoff/pending is the most that
+# may stand while the item is open.
+set listed -1
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] \n] {
+    if {[lindex $line 0] eq "route-overflow"} { set listed [lindex $line 1] }
+  }
+  close $handle
+}
+if {$overflow > 0 && ($listed < 0 || $overflow > $listed)} {
+  error "route: global routing left $overflow congested gcell edges, see reports/5_route_congestion.rpt"
+}
+if {$overflow > 0} {
+  puts "route: global routing left $overflow congested gcell edges, within the $listed listed in signoff/pending"
+} else {
+  puts "route: global routing left no congested gcell edge"
+}
 
 # Fill the rows ahead of detailed routing
 # Each flavour has fillers of its own implant. Fillers placed before the

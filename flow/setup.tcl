@@ -45,6 +45,18 @@ proc set_wires {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# Keep tracks back for the detailed router
+# Cell pins sit on M1 and are reached from M2 and M3, so those layers keep a
+# quarter of their tracks. M4 to M7 carry through routes and the macros' M4
+# pins only, and keep a tenth. With a quarter on every layer, trials left up
+# to 2,985 tracks of overflow and the detailed router still finished each of
+# them with no marker. Placement reads the same reserve, so that its
+# routability pass sees the congestion that global routing will see.
+proc set_routing_reserve {} {
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-M7 0.10
+}
+
 # Save a stage as database and DEF
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
