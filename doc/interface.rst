@@ -88,7 +88,10 @@ the block, and no input reaches an output through logic alone.
      - west
      - Scan chain outputs, tied low in the RTL and connected by the flow
 
-``ch_ready`` and ``rpt_valid`` come straight from flip-flops. ``rpt_ready`` is
+Every ``ch_*`` input goes straight into a flip-flop: ``ch_data`` and
+``ch_type`` into a port register that loads on every edge, and ``ch_valid``
+with ``ch_ready`` into its valid bit, so no port input fans out inside the
+block. ``ch_ready`` and ``rpt_valid`` come straight from flip-flops. ``rpt_ready`` is
 taken into a two-entry skid buffer, so it may fall at any time without losing
 a beat. ``rpt_valid``, ``rpt_last`` and ``rpt_data`` hold their values while
 ``rpt_ready`` is low. The channel port may drop ``ch_valid`` at any cycle.

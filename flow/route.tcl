@@ -7,6 +7,7 @@ read_sdc $::env(FLOW_SDC)
 set_wires
 
 # Route globally and repair on the routes
+file mkdir $build_dir/reports
 set_routing_reserve
 
 global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
