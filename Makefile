@@ -91,7 +91,7 @@ report-cts: $(FLOW_BUILD)/reports/4_cts_summary.txt
 
 # Routing
 $(STAMPS)/route.sum: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call content_stamp,$(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/route.tcl constraints/chebec_cbf_flow.sdc)
+	$(call content_stamp,$(FLOW_BUILD)/4_cts.odb flow/setup.tcl flow/route.tcl constraints/chebec_cbf_flow.sdc signoff/pending)
 
 $(FLOW_BUILD)/5_route.odb: $(STAMPS)/route.sum
 	$(PNR_RUN) -log $(FLOW_BUILD)/5_route.log flow/route.tcl > /dev/null
