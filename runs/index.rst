@@ -74,12 +74,83 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - 0
      - 106,487
      - :doc:`signoff_final`
+   * - 10:24, VSS stacks, port register
+     - GDS
+     - +28.6
+     - 0
+     - +6.8
+     - 2,137
+     - 0
+     - 102,411
+     - :doc:`ir_drop`
+   * - 10:46, kit via resistance
+     - GDS
+     - +17.3
+     - 0
+     - +10.8
+     - 1,580
+     - 0
+     - 102,499
+     - :doc:`timing_correlation`
+   * - 11:00, macro clock taps
+     - GDS
+     - +28.5
+     - 0
+     - +10.9
+     - 1,847
+     - 0
+     - 101,311
+     - :doc:`clock_tree`
+   * - 11:09, bank mux folded
+     - GDS
+     - +32.5
+     - 0
+     - +11.3
+     - 1,847
+     - 0
+     - 102,474
+     - :doc:`congestion`
+   * - 11:19, QR math stage
+     - GDS
+     - +28.4
+     - 0
+     - +10.1
+     - 2,946
+     - 0
+     - 123,726
+     - :doc:`congestion`
+   * - 11:29, 0.6 um straps
+     - GDS
+     - +28.2
+     - 0
+     - +10.6
+     - 710
+     - 0
+     - 123,013
+     - :doc:`congestion`
+   * - 11:37, 0.3 um straps
+     - GDS
+     - +14.6
+     - 0
+     - +11.2
+     - 702
+     - 0
+     - 124,730
+     - :doc:`congestion`
+   * - 11:55 to 12:03, reserve by layer
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 131 to 9
+     - n/a
+     - n/a
+     - :doc:`congestion`
 
 The lane count comes from :doc:`trial_synthesis`.
 
-Global routing of the 08:50 run left 2,985 tracks of overflow in 2,090
-gcells, nearly all horizontal and in the strip between x = 120 and 195 um,
-under the channel buffer's middle. Detailed routing still converged with no
-marker, but the strip is crowded there, and the overflow was not brought to
-zero before detailed routing. The overflow of the earlier routed runs was not
-recorded.
+Global routing of the 08:50 run left 2,985 tracks of overflow, which the
+channel-buffer fold, narrower M9 straps and the repair changes of
+:doc:`congestion` brought to 9 single-track gcell edges. The flow now stops
+on any overflow beyond the figure listed in ``signoff/pending``. The final
+flow and whole sign-off are in :doc:`signoff_closure`.
