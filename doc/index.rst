@@ -16,3 +16,4 @@ client chip, closed as one flat ASAP7 hard macro at 1.11 GHz.
    verification
    design_review
    integration
+   release

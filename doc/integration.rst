@@ -1,58 +1,85 @@
 Integration notes
 =================
 
-chebec_cbf is delivered as one flat hard macro with one clock, one reset and
-scan. This page tells you what the chip level must provide and what it can
-rely on. The pin behaviour is in :doc:`interface`.
+chebec_cbf is delivered as one flat hard macro with one clock, one
+synchronous reset and full scan. This page tells you what the chip level
+must provide and what it can rely on. The pin behaviour is in
+:doc:`interface`. Figures name the run that gave them; the release run and
+its commit are in :doc:`release`.
 
-Views
------
+Outline and pins
+----------------
 
-``make views`` builds the hand-off views into ``build/views/`` from the final
-database of the flow.
+The die is 517.32 x 132.84 um (68,720.8 um2), a 4:1 rectangle. Place it
+with its north edge against the channel estimator and its south edge facing
+the MAC. Signal pins are on M4 (north and south edges) and M5 (west edge),
+four tracks apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 44 14 26
 
-   * - View
-     - Content
-   * - ``chebec_cbf.gds``
-     - Layout with the standard cells as instances and the macros as the
-       kit's views
-   * - ``chebec_cbf.lef``
-     - Abstract with the signal pins on M4 to M7 and the supply pins on M9
-   * - ``chebec_cbf_ss.lib``, ``chebec_cbf_ff.lib``
-     - Timing models at the slow and fast corners, each written in a session
-       with that corner alone, from an SDC without the driving cells
-   * - ``chebec_cbf.v``
-     - Final netlist with the scan chains
-   * - ``chebec_cbf_ss.spef``, ``chebec_cbf_ff.spef``
-     - Extracted parasitics
-   * - ``chebec_cbf_func.sdc``, ``chebec_cbf_shift.sdc``
-     - The block's constraints by mode
+   * - Edge
+     - Pins
+     - Count
+     - Where
+   * - North
+     - ``ch_valid``, ``ch_ready``, ``ch_type``, ``ch_data[191:0]``
+     - 195
+     - centred over the channel buffer, about x = 150 um
+   * - South
+     - ``rpt_valid``, ``rpt_ready``, ``rpt_last``, ``rpt_data[255:0]``
+     - 259
+     - under the report buffer and streamer, x = 400 to 517 um
+   * - West
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - 35
+     - along the strip, below the macro row
+   * - M9
+     - ``VDD``, ``VSS``
+     - 23 straps each
+     - the full height of the die, in pairs at most 30 um apart
 
-The SRAM timing rests on the kit's typical-only fakeram views with a 10%
-derate, so every figure that depends on them is an estimate.
+Inside the block, M1 to M7 carry signals and M8 and M9 carry the power grid.
+The abstract closes M1 to M7 over the whole die and covers the M8 straps, so
+the chip's router may use only M8 and M9 gaps over the block.
 
-Placement and pins
-------------------
-
-The block is a 4:1 rectangle. Place it with its north edge against the
-channel estimator and its south edge facing the MAC. The ``ch_*`` pins lie on
-the north edge over the channel buffer, the ``rpt_*`` pins on the south edge
-under the streamer, and ``core_clk``, ``core_rst_n`` and ``scan_*`` on the
-west edge. Signals use M1 to M7 inside the block. Keep chip-level signal
-routing over the block to M8 and M9 gaps only where the power grid leaves
-room.
-
-Clock and timing budgets
-------------------------
+Clock
+-----
 
 ``core_clk`` is the only clock, 900.9 ps in functional mode and 5 ns in scan
-shift, and there are no asynchronous inputs. The block's constraints assume
-these outside delays, measured from the mean clock arrival at the block's
-port registers.
+shift. The block builds its own tree from the west pin. The clock arrival
+at the registers, measured by ``make clock-tree`` on the final database, is
+the insertion delay that the chip's tree must allow for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers (min / mean / max)
+     - ``ch_*`` port registers (mean)
+     - ``rpt_*`` port registers (mean)
+   * - Slow (SS)
+     - 383.1 / 403.4 / 432.0 ps
+     - 424.2 ps
+     - 399.2 ps
+   * - Fast (FF)
+     - 237.0 / 249.0 / 266.2 ps
+     - 258.5 ps
+     - 252.4 ps
+
+The SRAM macros are clocked ahead of their read registers on purpose
+(62 to 79 ps at the slow corner), which gives their read data more of the
+cycle and their inputs hold margin.
+
+Port timing
+-----------
+
+The block's constraints assume these outside delays, measured from the mean
+clock arrival at the block's registers (the view constraints give them as
+plain delays from the clock edge at ``core_clk``, one file per mode and
+corner).
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +105,16 @@ port registers.
      - 2 ns
      - BUFx4, 3 fF
 
-Every input is registered near its pin and every output comes from a
-register, so the block adds no combinational path between its neighbours.
+Every ``ch_*`` input goes straight into a flip-flop, every other input is
+registered near its pin, and every output comes from a register, so the
+block adds no combinational path between its neighbours.
+
+Hold on ``ch_*`` is the one port figure that the chip must watch. The fast
+Liberty model, written without a driving cell, reads the ``ch_*`` input hold
+1.2 ps better than sign-off reads it with the specified BUFx4 driver (31.1 ps
+at sign-off, release views). Drive ``ch_*`` with a BUFx4 or weaker, or keep
+2 ps of your own hold margin on these inputs. The table of every port group
+is in :doc:`release`.
 
 Reset
 -----
@@ -93,17 +128,66 @@ receiver.
 Scan
 ----
 
-The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``, each
-at most 1,200 flip-flops long and each ending on a flip-flop with a reset.
-The chains invert, because the scan flip-flops have only an inverted output.
-``scan_en`` is the shift enable and the test enable of every clock gate. Hold
-it at 0 in functional mode. The SRAMs are not scanned.
+The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``, of
+1,402 to 1,404 flip-flops (22,446 in all, at most 1,500 a chain), each ending
+on a flip-flop with a reset. The chains invert, because the scan flip-flops
+have only an inverted output. ``scan_en`` is the shift enable and the test
+enable of every clock gate. Hold it at 0 in functional mode. The SRAMs are
+not scanned.
 
 Power
 -----
 
-The supply pins are the VDD and VSS straps on M9. Static IR drop inside the
-block is held to the specification's 3% of the supply, with every macro at
-its full-rate power (3.0 mW for a 256x256, 1.8 mW for a 256x128 and 0.6 mW for
-a 256x32). The chip's own grid drop adds to the block's, so the chip level
-must leave the block's figure (in the README's results) out of its own budget.
+The supply pins are the VDD and VSS straps on M9. The block's static IR drop
+at sign-off is given in :doc:`release` per rail, with every macro at its
+full-rate power (3.0 mW for a 256x256, 1.8 mW for a 256x128 and 0.6 mW for a
+256x32) and the supply ideal at every strap. The chip's own grid drop adds
+to the block's, so budget the chip's grid for 3% less the block's figure.
+
+Views
+-----
+
+``make views`` builds the hand-off views into ``build/views/`` from the
+routed database. It takes the parasitics from the sign-off run of the same
+layout in ``build/signoff/chebec_cbf/`` (or the folder that ``VIEWS_SIGNOFF``
+names) and stops if that run is missing or judged another DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - Content
+   * - ``chebec_cbf.gds``
+     - The merged layout that sign-off judged
+   * - ``chebec_cbf.lef``
+     - Abstract: outline, pins on their edges and layers, VDD and VSS on M9,
+       M1 to M7 closed, M8 covered where the straps run
+   * - ``chebec_cbf.v``
+     - Routed netlist with the scan chains, without supply pins and
+       physical cells
+   * - ``chebec_cbf_ss.spef``, ``chebec_cbf_ff.spef``
+     - Sign-off's extraction
+   * - ``chebec_cbf_ss.lib``, ``chebec_cbf_ff.lib``
+     - Timing models, each written in a session with that corner alone,
+       from constraints without driving cells
+   * - ``chebec_cbf_{func,shift}_{ss,ff}.sdc``
+     - Constraints per mode and corner that load on their own, with the
+       port budgets as plain delays
+
+Each view is read again in a fresh session: the GDS in KLayout, the LEF in
+openroad against the layout, and the netlist with the Liberty, SPEF and each
+view's constraints in sta. The netlist with the view constraints must give
+sign-off's port slack within 0.5 ps in functional mode and in shift-mode
+setup. Shift-mode hold is not compared, because sta passes no clock edge
+through a clock gate whose test enable is held at 1, so the registers behind
+the lane and ingest gates are untimed there. Sign-off times them.
+
+Estimates
+---------
+
+The SRAMs are the kit's fakeram macros, whose Liberty is typical-only and
+whose power is the specification's full-rate figure. Every figure that
+rests on them is an estimate: SRAM read and write paths (derated by 10% at
+both corners), the macros' share of power and IR drop, and the hold margin
+on the macro inputs.

@@ -71,6 +71,7 @@ def read_lefs(paths):
 
 def read_def(path):
     components = {}
+    pins = []
     nets = []
     section = None
     units = 1000
@@ -86,7 +87,7 @@ def read_def(path):
                     units = int(words[3])
                 elif words[0] == "DIEAREA":
                     die = [int(words[i]) / units for i in (2, 3, 6, 7)]
-                elif words[0] in ("COMPONENTS", "NETS"):
+                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
                     section = words[0]
                 continue
             if words[0] == "END" and words[1] == section:
@@ -97,6 +98,12 @@ def read_def(path):
                     at = words.index("(")
                     components[words[1].replace("\\", "")] = (
                         words[2], int(words[at + 1]) / units, int(words[at + 2]) / units, words[at + 4])
+            elif section == "PINS":
+                if words[0] == "-":
+                    pins.append([words[1].replace("\\", ""), None])
+                elif "PLACED" in words and pins:
+                    at = words.index("(")
+                    pins[-1][1] = (int(words[at + 1]) / units, int(words[at + 2]) / units)
             elif section == "NETS":
                 if words[0] == "-":
                     net = []
@@ -110,7 +117,7 @@ def read_def(path):
                         break
                     if word == "(" and words[i + 1] != "PIN":
                         net.append((words[i + 1].replace("\\", ""), words[i + 2]))
-    return die, components, nets
+    return die, components, pins, nets
 
 
 def unit_of_name(name, lanes):
@@ -135,7 +142,7 @@ def main():
     # Read the cells and the placed design
     sizes, directions, blocks = read_lefs(args.lef)
     say(f"read {len(sizes)} cell views from {len(args.lef)} LEF files")
-    die, components, nets = read_def(args.def_file)
+    die, components, ports, nets = read_def(args.def_file)
     if die is None or not components or not nets:
         sys.exit(f"image_units: no die, components or nets in {args.def_file}")
     say(f"read {len(components)} components and {len(nets)} nets from {args.def_file}")
@@ -249,6 +256,30 @@ def main():
         label_text.halign = db.HAlign.HAlignCenter
         top.shapes(text_layer).insert(label_text)
 
+    # Mark the signal pins by port, with a label outside each edge
+    pin_layer = layout.layer(102, 0)
+    groups = collections.defaultdict(list)
+    for name, place in ports:
+        if place is None or name in ("VDD", "VSS"):
+            continue
+        group = "ch_* pins" if name.startswith("ch_") else "rpt_* pins" if name.startswith("rpt_") else "clock, reset, scan"
+        groups[group].append(place)
+        top.shapes(pin_layer).insert(db.DBox(place[0] - 1.0, place[1] - 1.0, place[0] + 1.0, place[1] + 1.0))
+    for group, places in groups.items():
+        xs = [x for x, _ in places]
+        ys = [y for _, y in places]
+        x = sum(xs) / len(xs)
+        y = sum(ys) / len(ys)
+        if y > (die[1] + die[3]) / 2:
+            anchor = db.DTrans(x, die[3] + 2)
+        elif y < die[1] + 5:
+            anchor = db.DTrans(x, die[1] - 6)
+        else:
+            anchor = db.DTrans(die[0] + 4, y)
+        pin_text = db.DText(f"{group} ({len(places)})", anchor)
+        top.shapes(text_layer).insert(pin_text)
+    say("pins: " + ", ".join(f"{group} {len(places)}" for group, places in sorted(groups.items())))
+
     # Draw the legend under the die
     row_height = 9.0
     columns = 4
@@ -259,6 +290,7 @@ def main():
         top.shapes(layers[unit]).insert(db.DBox(x, y, x + 12, y + 6))
         top.shapes(text_layer).insert(db.DText(f"{unit} ({len(classes[unit])})", db.DTrans(x + 15, y + 3)))
     bottom = die[1] - 8 - (len(order) // columns + 2) * row_height
+    top_edge = die[3] + 10
 
     # Render at the given width
     view = lay.LayoutView()
@@ -277,7 +309,7 @@ def main():
         properties.dither_pattern = 0
         properties.width = 0
         view.insert_layer(view.end_layers(), properties)
-    for source, colour, width in (("100/0", "#303030", 1), ("101/0", "#000000", 1)):
+    for source, colour, width in (("100/0", "#303030", 1), ("102/0", "#00a0a0", 1), ("101/0", "#000000", 1)):
         properties = lay.LayerPropertiesNode()
         properties.source = source
         properties.frame_color = int(colour[1:], 16)
@@ -288,7 +320,7 @@ def main():
     view.max_hier()
     view.update_content()
     margin = 2.0
-    target = db.DBox(die[0] - margin, bottom, die[2] + margin, die[3] + margin)
+    target = db.DBox(die[0] - margin, bottom, die[2] + margin, top_edge)
     height = round(args.width * target.height() / target.width())
     view.save_image_with_options(args.png, args.width, height, 0, 2, 0, target, False)
     say(f"wrote {args.png}, {args.width} x {height} px")
