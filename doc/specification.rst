@@ -188,8 +188,8 @@ only after every unit has left reset. The reset timing is in
 
 Every flip-flop is a scan flip-flop (SDFH, which has only QN, so the chains
 invert). The flow swaps the flops after the floorplan and stitches 16 chains
-by location after the first global placement, each at most 1,200 flops long
-and each ending on a reset flop. ``scan_en`` is the test enable of every clock
+by location after the first global placement, each at most 1,500 flops long
+(1,402 to 1,404 in the release) and each ending on a reset flop. ``scan_en`` is the test enable of every clock
 gate. The SRAMs are not scanned.
 
 Timing budget
