@@ -146,6 +146,15 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - n/a
      - n/a
      - :doc:`congestion`
+   * - 12:05, release build (clean checkout)
+     - GDS, whole sign-off
+     - +12.0
+     - 0
+     - +11.5
+     - 9
+     - 0
+     - 122,499
+     - :doc:`signoff_closure`, :doc:`release_run`
 
 The lane count comes from :doc:`trial_synthesis`.
 

@@ -8,42 +8,76 @@ each tone) for up to 8 AP antennas and 2 receive chains, and streams the
 packed report to the MAC. It is one flat ASAP7 hard macro at 1.11 GHz at the
 slow corner, with two tone lanes and 18 SRAM macros.
 
-![Routed layout, drawn from the final DEF by flow/image.tcl](doc/images/chebec_cbf_layout.png)
+![Routed layout coloured by unit, with the macros outlined and the pins marked, drawn by make doc/images/chebec_cbf_units.png](doc/images/chebec_cbf_units.png)
 
-**The block is not signed off.** The last whole sign-off run gives
-`SIGNOFF OPEN` (27 checks passed, the static drop open). The static drop on VSS (3.58% against 3%) is open in
-`signoff/pending`, and the math stage departs from the specification's
-Householder QR (item A1 of `doc/design_review.rst`), which the
-specification's owner has yet to accept. RTL is frozen at commit `1ac0b19`; the specification gives the frozen outline.
+The macro row stands along the north edge: the channel buffer's twelve
+256x128 macros, the exponent macro, the report buffer's four 256x256 macros
+and the delta-SNR macro. The logic strip runs along the south edge in the
+order of the data flow: lane 1 and lane 0 under the channel buffer, with its
+read registers and ingest in a band along the macros, then the SNR unit, the
+packer and the streamer beside the report pins.
+
+**Status: signed off (release 1.0).** The figures below come from the whole sign-off run
+of 12:18 on commit `24596a6`, built from a clean checkout by
+`make signoff SIGNOFF_ARGS=--record` (`runs/signoff.csv`,
+[runs/signoff_closure.rst](runs/signoff_closure.rst)). The
+release run (`signoff run signoff/chebec_cbf.toml --release` on commit
+`10a681c`, the same layout, started 13:50) gave `SIGNOFF PASS chebec_cbf: 29
+passed` ([doc/release.rst](doc/release.rst),
+[runs/release_run.rst](runs/release_run.rst)).
 
 ## Targets and results
 
-Figures come from the whole sign-off run of 08:51 on the frozen design (`runs/signoff.csv`,
-`runs/signoff_final.rst`) unless the row names another run. Figures that rest
-on the fakeram macros' typical-only views (SRAM paths, power, drop) are
-estimates.
+Figures that rest on the fakeram macros' typical-only views (SRAM paths,
+power, drop) are estimates.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| core_clk 1.11 GHz at SS, setup | +2.2 ps (func, SS); the flow's own report reads +17.6 ps | sign-off slack |
-| Hold at every corner | +9.1 ps (FF), +23.6 ps (SS) | sign-off slack |
-| Scan shift at 200 MHz | +2.416 ns setup at SS | sign-off slack |
+| core_clk 1.11 GHz at SS, setup | func +24.3 ps at SS, TNS 0 (the flow's own report: +12.0 ps) | sign-off slack |
+| Hold at every corner | func +11.3 ps at FF, +33.9 ps at SS | sign-off slack |
+| Scan shift at 200 MHz | +2.214 ns setup at SS, hold +11.3 ps at FF | sign-off slack |
 | Uncertainty 27 ps setup, 8 ps hold; port budgets 315 ps (ch), 405 ps (rpt) | constrained as specified | sign-off sdc, constrained |
-| Throughput, one 8x2 tone per 256 cycles per lane | 225 cycles per tone per lane (112.5 a tone with 2 lanes) | bench `test=workload` |
-| Lane count 2 to 5, nearest 80,000 cells | 2 lanes, 90,707 synthesized cells | `runs/trial_synthesis.rst` |
+| Throughput, one 8x2 tone per 256 cycles per lane | 225 cycles per tone per lane (112.50 a tone with 2 lanes) | bench `test=workload`, sign-off goals |
+| Lane count 2 to 5 | 2 lanes, 110,093 synthesized cells, 22,446 registers | synthesis, sign-off size |
 | 18 SRAM macros | 12 x 256x128, 4 x 256x256, 2 x 256x32 | sign-off macros |
-| 4:1 outline from 63% | core 515.16 x 128.79 um, die 517.32 x 132.84 um; 62.9% at the floorplan, 67.0% placed | floorplan log, sign-off placement |
+| 4:1 outline, fixed at RTL freeze from 63% | die 517.32 x 132.84 um (68,720.8 um2, goal at most 68,721); the present netlist asks for 67.2% of the frozen core, 73.1% after routing | floorplan, sign-off goals |
 | Pins: ch north, rpt south, clock, reset and scan west | met | `make check-floorplan` |
 | Signals on M1 to M7, power on M8 and M9 | met | sign-off routing |
-| Static IR drop at most 3% per rail | VDD 1.84%, **VSS 3.58% (open)** | sign-off ir |
-| SLVT at most 32% of cells | 8.93% of 106,487 cells | `make slvt` |
-| Angle-engine loops single-cycle, no exception | lane 0: phi +81.1 ps, psi +81.3 ps; lane 1: phi +88.5 ps, psi +97.9 ps (SS, extracted) | `make loop-slack` |
-| Full scan, 16 chains | 16 chains of 1,190 to 1,191 flops, every bit shifted through | `make scan-sim` |
+| Static IR drop at most 3% per rail | VDD 2.02%, VSS 2.80% (19.6 mV at (17.0, 48.3), in the west margin beside bank 0) | sign-off ir |
+| SLVT at most 32% of cells | 8.09% of 122,499 cells (LVT 112,583, SLVT 9,916) | `make slvt` |
+| Angle-engine loops single-cycle, no exception | lane 0: phi +40.2 ps, psi +20.4 ps; lane 1: phi +29.7 ps, psi +28.9 ps (SS, extracted) | `make loop-slack` |
+| Full scan, 16 chains | 16 chains of 1,402 to 1,404 flops, every bit shifted through | `make scan-sim` |
 | No control output unknown after reset | met on RTL, synthesized and routed netlists | `make reset-sim` |
 | Routed netlist equal to the RTL (scan_en = 0) | proved | `make equiv`, sign-off equiv and rtl |
-| Router and DRC violations | 0 and 0 | sign-off routing, drc |
-| Coverage, mutants | 99.6% lines, 99.5% branches; 27 of 30 and 20 of 20 mutants caught | sign-off coverage, mutants |
-| Power on the workload | 134.6 mW at the typical corner, 90.9 mW of it in the macros (estimate) | sign-off power |
+| Clock | register skew 49.0 ps at SS (29.2 ps at FF), insertion 383 to 432 ps at SS; sign-off 40.4 ps of skew, 420 ps of latency, 20.7 ps at the port registers, 36.6 ps clock slew | `make clock-tree`, sign-off clocks |
+| Router and DRC violations | 0 router violations, 0 DRC markers beyond a stock block's (146 of 728 windows) | sign-off routing, drc |
+| Global-route overflow | 9 gcell edges of one track (listed in `signoff/pending`) | flow route stage |
+| Coverage, mutants | 99.6% lines, 99.2% branches; 27 of 30 and 18 of 20 mutants caught (survivors argued in doc/verification.rst) | sign-off coverage, mutants |
+| Power on the workload | 145.3 mW at the typical corner, 90.9 mW of it in the macros (estimate) | sign-off power |
+
+## Closed and open
+
+Closed in this round: the static drop on VSS (the pin-channel straps had
+lost their via stacks), the worst setup path (the channel port is now
+registered at its inputs), the clock skew of the macro hook-up (93.0 to
+40.4 ps at sign-off), the correlation of the flow's timing with sign-off's (the kit's via
+resistance and the port reference read on extracted wires), the bank mux
+of the channel buffer (folded), and the math stage's accuracy (column 1's
+error no longer grows with sigma1/sigma2). Each has a record in `runs/`.
+
+Open:
+
+- The math stage evaluates the QR of H^H in closed form on exact integers.
+  Its R and Q equal a Householder QR's up to the sign of column 1, but no
+  reflector is applied, so it departs from the specification's method in
+  hardware terms (items A1 and Q8 of
+  [doc/design_review.rst](doc/design_review.rst)). It awaits the
+  specification owner's acceptance.
+- Global routing leaves 9 gcell edges one track over, under the M9 strap
+  columns and over the channel-buffer macros on write-data nets, listed in
+  `signoff/pending` with their cause; detailed routing ends with no marker
+  ([runs/congestion.rst](runs/congestion.rst)).
+- The SRAM figures rest on typical-only fakeram views and are estimates.
 
 ## Using the repository
 
@@ -55,16 +89,17 @@ signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks, as continuous integration runs them: sign-off of the sources (lock, design, bench, coverage, mutants), the unit tests, the vectors against the model, the full-size flow through routing and GDS, early sign-off, the floorplan, closure and equivalence checks. It ends with `N passed, N failed`. |
-| `make flow` | Synthesis, floorplan, placement, clock tree, routing and GDS, each stage redone only when the content of its inputs changes |
-| `make signoff` | Builds everything that is out of date, runs the project's own checks and the whole sign-off |
-| `make checks` | Scan shift, four-state reset, SLVT share, loop slack and equivalence |
-| `make views` | The hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make synth-lanes` | Cell counts at every accepted lane count |
+| `make test` | The landing checks, as continuous integration runs them: sign-off of the sources (lock, design, bench, coverage, mutants), the unit tests, the vectors against the model, the full-size flow through routing and GDS, early sign-off, the floorplan, closure and equivalence checks. It ends with `N passed, N failed` (22.6 minutes in a fresh folder, dry run of commit `24596a6`). |
+| `make flow` | Synthesis, floorplan, placement, clock tree, routing and GDS, each stage redone only when the content of its inputs changes (about 8 minutes) |
+| `make signoff` | Builds everything that is out of date, runs the project's own checks and the whole sign-off, four checks at a time; `SIGNOFF_ARGS=--record` or `--release` are passed on |
+| `make checks` | Scan shift, four-state reset, SLVT share, loop slack, clock tree and equivalence |
+| `make views` | The hand-off views after `make signoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC per mode and corner, each read again in a fresh session |
+| `make doc/images/chebec_cbf_units.png` | The picture above, from the final DEF |
 | `bash tests/run_bench.sh` | The testbench's runs in Verilator |
 
-Make `build/` a link to a folder under `/var/cache` before you start. The flow
-keeps a database and a DEF after every stage there.
+Make `build/` a link to a folder under `/var/cache` before you start
+([DEVELOPERS.md](DEVELOPERS.md)). The flow keeps a database and a DEF after
+every stage there.
 
 ## Documents
 
@@ -73,11 +108,14 @@ keeps a database and a DEF after every stage there.
 - [doc/interface.rst](doc/interface.rst): ports, configuration, tone grid,
   report layout, reset and every conflict
 - [doc/integration.rst](doc/integration.rst): what the chip level provides
+  and can rely on, and the views
+- [doc/release.rst](doc/release.rst): the release, the run it rests on and
+  what is open
 - [doc/ingest.rst](doc/ingest.rst), [doc/math_stage.rst](doc/math_stage.rst),
   [doc/angle_engine.rst](doc/angle_engine.rst),
   [doc/report_path.rst](doc/report_path.rst): the units and their arithmetic
-- [doc/verification.rst](doc/verification.rst): the testbench's runs and the
-  mutants left
+- [doc/verification.rst](doc/verification.rst): the testbench's runs, the
+  unit tests and the mutants left
 - [doc/design_review.rst](doc/design_review.rst): review findings and what
   covers each
 - [runs/index.rst](runs/index.rst): the runs that decided something
