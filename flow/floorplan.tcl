@@ -271,6 +271,46 @@ swap_scan_flops
 # Build the power grid
 source $::env(FLOW_DIR)/pdn.tcl
 
+# Thin out the cells under the strap pairs
+# Every rail under an M9 strap climbs to it through a via stack, which takes
+# horizontal M4 and M6 tracks once a row along the whole strip. Global
+# routes overflowed by one or two tracks only at those columns, so the strip
+# under each pair and a track's reach either side takes fewer cells.
+set strap_reach 0.6
+set strap_density 40.0
+set strap_edges {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend strap_edges [list [um [$box xMin]] [um [$box xMax]]]
+    }
+  }
+}
+set strap_edges [lsort -real -index 0 $strap_edges]
+set columns {}
+set column_left {}
+set column_right {}
+foreach edge $strap_edges {
+  lassign $edge left right
+  if {$column_left ne "" && $left - $column_right <= $strap_spacing + 0.01} {
+    set column_right [expr {max($column_right, $right)}]
+    continue
+  }
+  if {$column_left ne ""} { lappend columns [list $column_left $column_right] }
+  set column_left $left
+  set column_right $right
+}
+lappend columns [list $column_left $column_right]
+foreach column $columns {
+  lassign $column left right
+  set left [expr {max($left - $strap_reach, $core_left)}]
+  set right [expr {min($right + $strap_reach, $core_right)}]
+  set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $core_bottom] [dbu $right] [dbu $strip_top]]
+  $blockage setMaxDensity $strap_density
+}
+puts [format "floorplan: %d strap columns held to %.0f%% cell density in the strip" [llength $columns] $strap_density]
+
 # Record the outline for the later stages and the check
 set outline [open $build_dir/floorplan.txt w]
 puts $outline [format "core %.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]

@@ -122,6 +122,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
+
+# Keep the macro stacks to two cuts along the M8 strap
+# Over a macro, M6 is the only horizontal signal layer. With four cuts the
+# M6 landing of each stack took about 0.3 um of M6 height every 4.32 um
+# under every M8 strap, and global routing left edges there with one free
+# track. Each macro draws at most 1.8 mW, so the second pair of cuts is
+# worth well under a millivolt.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 
 pdngen

@@ -21,6 +21,15 @@ set_routing_reserve
 global_placement -density $density -timing_driven -routability_driven -skip_initial_place
 estimate_parasitics -placement
 
+# Drop the strap columns' density limits
+# They guide the global placer only. The legalizer reads any blockage as a
+# hard one, taps under them included.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Buffer high-fanout nets, scan_en among them, and legalize
 repair_design
 detailed_placement

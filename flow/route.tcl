@@ -17,6 +17,12 @@ estimate_parasitics -global_routing
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 
+# Keep the first global route for every net that the repairs leave alone
+# A fresh global route after a few hundred repaired cells moved the count
+# of congested edges by tens, so only the nets that the repairs touch are
+# routed again.
+global_route -start_incremental
+
 # Mend only the failing paths on the global routes
 # A full pass here resized some 4,500 cells for a handful of failing
 # endpoints and moved about 900 off the sagging rails towards the strap
@@ -33,7 +39,7 @@ repair_timing -hold -hold_margin -1
 detailed_placement
 check_placement -verbose
 file delete $build_dir/reports/5_route_congestion.rpt
-global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion.rpt
 
 # Stop on any overflow left by global routing
 set report [open $build_dir/reports/5_route_congestion.rpt]
@@ -57,6 +63,11 @@ if {$overflow > 0} {
 } else {
   puts "route: global routing left no congested gcell edge"
 }
+
+# Keep the report that detailed routing starts from
+# The hold repair on the extracted routes writes its own global route to the
+# same file.
+file rename -force $build_dir/reports/5_route_congestion.rpt $build_dir/reports/5_route_global.rpt
 
 # Fill the rows ahead of detailed routing
 # Each flavour has fillers of its own implant. Fillers placed before the

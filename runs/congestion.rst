@@ -88,3 +88,67 @@ Figures
 Narrower straps (0.3 um) did not help further, because a stack takes the
 track in its gcell whatever its width. More rounds of the global router
 (200 in place of the default early end) left the same count.
+
+Density limit under the straps
+------------------------------
+
+The nine edges that the release build left on its last global route were
+one track each over the adjusted capacity, and the router reported free
+tracks on every one of them, so they lay within the reserve. Seven stood at
+strap columns in the strip, two over the channel-buffer macros.
+
+A fourth attempt came in three steps, each a build from the release netlist
+through detailed routing.
+
+- 16:13: the strip under each of the 23 strap pairs, and 0.6 um either side,
+  is held to 40% cell density during global placement only (partial
+  placement blockages, removed before legalization, which reads any
+  blockage as a hard one). The placer read 2,088 um2 less free area, its
+  minimum feasible density rose from 0.703 to 0.765, and the cell density
+  under the columns fell from 64% to 30% at legalization.
+- 16:24: the repairs on the global route reroute only the nets they touch
+  (``global_route -start_incremental`` and ``-end_incremental``). A fresh
+  global route after a few hundred repaired cells had moved the count by
+  tens of edges.
+- 16:30: the macro grids' stacks from M5 to M8 keep two cuts along the M8
+  strap in place of four. Over a macro M6 is the only horizontal signal
+  layer, and each four-cut stack took about 0.3 um of M6 height every
+  4.32 um under every M8 strap. The edges left there had one free track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - First global route
+     - Hold on the global route
+     - Last global route
+     - Setup, slow (flow)
+   * - release (12:05)
+     - 31 edges
+     - -12.0 ps
+     - 9 edges
+     - +12.0 ps
+   * - 16:13, density limit
+     - 5 edges
+     - -23.5 ps
+     - 48 edges
+     - not run
+   * - 16:24, incremental reroute
+     - 5 edges
+     - -23.5 ps
+     - 4 edges
+     - +15.3 ps
+   * - 16:30, two-cut macro stacks
+     - 1 edge
+     - -24.2 ps
+     - 3 edges
+     - +19.1 ps
+
+The three edges left stand under the strap pairs at x = 152 and 194 um at
+the top of the strip (y = 42.8 to 45.0 um), just below the channel-buffer
+macros, where the read registers of the banks sit. Detailed routing ended
+with no marker in every build. The static drop of the 16:30 build, from
+``signoff run --only ir``, read 2.27% on VDD (15.9 mV at (18.3, 74.5)) and
+2.77% on VSS (19.4 mV at (18.3, 74.3)), against 2.02% and 2.80% in the
+release build. A rebuild of 17:01 with eight threads in place of six gave
+the same databases.
