@@ -121,7 +121,8 @@ same way before the stage's RTL was written.
        the QR in closed form on exact integers rather than by applying
        reflectors, so the conformance question stays open in the narrower
        form of Q8.
-     - the math unit test's accuracy run against a floating-point SVD
+     - the math unit test's accuracy run against a floating-point SVD; the
+       reflector trials of Q8
    * - A2
      - H = [[2000, 1000], [1000, 516]] at Nt = 2: lambda2 came out 0 instead
        of 163.4, so stream 2's SNR read 14 dB low.
@@ -212,9 +213,16 @@ same way before the stage's RTL was written.
        [900-100j, 520+7j]]), but no reflector is applied, so in hardware
        terms it is a QR by exact orthogonalization, not a Householder QR.
      - serious (conformance)
-     - None in the design. Applying the reflectors entry by entry in fixed
-       point loses the bits that keep the weaker column's error flat,
-       because the reflected second column cancels from about sigma1 to
-       sigma2. The method is stated plainly in :doc:`math_stage` and stays
-       open until the specification's owner accepts it.
-     - the accuracy run of the math unit test
+     - None in the design. Two reflector-based stages were tried at model
+       level (``runs/math_reflector.rst``). With the present unit widths
+       the reflected second column, which cancels from about sigma1 to
+       sigma2, carries an error of about 1.2e-5 sigma1 / sigma2 (3.5e-2 rad
+       at 2^-12), so the accuracy bound fails from 2^-8 down. With scalars
+       of 22 to 26 bits the bound holds, but beta, the reciprocal, t, the
+       reflected column and beta2 form one chain, and the schedule reaches
+       v_valid at step 351 against the 255 that the 256-cycle tone interval
+       allows (324 with a root and divider of two bits a step, 266 with a
+       second MAC as well). The method is stated plainly in
+       :doc:`math_stage` and stays open in ``signoff/pending`` until the
+       specification's owner accepts it or the budget changes.
+     - the accuracy run of the math unit test; ``runs/math_reflector_trial.py``

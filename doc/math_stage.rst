@@ -18,7 +18,10 @@ singular values are lambda1 = sigma1^2 and lambda2 = sigma2^2.
 
 The QR is evaluated in closed form on exact integers. Its R and the first
 two columns of its Q equal those of a Householder QR up to the sign of
-column 1, but no reflector is ever applied entry by entry.
+column 1, but no reflector is ever applied entry by entry. Stages that apply
+the reflectors were tried at model level and either lose the weaker
+column's accuracy or miss the 256-cycle tone interval
+(``runs/math_reflector.rst``).
 
 Closed-form QR
 --------------

@@ -155,11 +155,48 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - 0
      - 122,499
      - :doc:`signoff_closure`, :doc:`release_run`
+   * - 16:13, density limit under the straps
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 48
+     - n/a
+     - n/a
+     - :doc:`congestion`
+   * - 16:24, incremental reroute of repaired nets
+     - detailed routing
+     - +15.3
+     - 0
+     - +11.2
+     - 4
+     - 0
+     - 121,299
+     - :doc:`congestion`
+   * - 16:30, two-cut macro stacks (rebuilt at 17:01)
+     - GDS, static drop
+     - +19.1
+     - 0
+     - +10.3
+     - 3
+     - 0
+     - 122,839
+     - :doc:`congestion`
+   * - 16:22 and 16:28, reflector QR trials
+     - model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`math_reflector`
 
 The lane count comes from :doc:`trial_synthesis`.
 
 Global routing of the 08:50 run left 2,985 tracks of overflow, which the
-channel-buffer fold, narrower M9 straps and the repair changes of
-:doc:`congestion` brought to 9 single-track gcell edges. The flow now stops
+channel-buffer fold, narrower M9 straps, the repair changes and the density
+limit under the straps of :doc:`congestion` brought to 3 single-track gcell
+edges. The flow now stops
 on any overflow beyond the figure listed in ``signoff/pending``. The final
 flow and whole sign-off are in :doc:`signoff_closure`.
