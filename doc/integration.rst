@@ -61,16 +61,16 @@ the insertion delay that the chip's tree must allow for:
      - ``ch_*`` port registers (mean)
      - ``rpt_*`` port registers (mean)
    * - Slow (SS)
-     - 383.1 / 403.4 / 432.0 ps
-     - 424.2 ps
-     - 399.2 ps
+     - 398.2 / 421.8 / 451.6 ps
+     - 448.2 ps
+     - 418.2 ps
    * - Fast (FF)
-     - 237.0 / 249.0 / 266.2 ps
-     - 258.5 ps
-     - 252.4 ps
+     - 246.1 / 257.9 / 277.3 ps
+     - 273.3 ps
+     - 257.9 ps
 
 The SRAM macros are clocked ahead of their read registers on purpose
-(62 to 79 ps at the slow corner), which gives their read data more of the
+(41 to 98 ps at the slow corner), which gives their read data more of the
 cycle and their inputs hold margin.
 
 Port timing

@@ -182,6 +182,15 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - 0
      - 122,839
      - :doc:`congestion`
+   * - 17:20, clean checkout of 3d8f0a9
+     - GDS, whole sign-off
+     - +19.1
+     - 0
+     - +10.3
+     - 3
+     - 0
+     - 122,839
+     - :doc:`signoff_strap_density`
    * - 16:22 and 16:28, reflector QR trials
      - model
      - n/a
@@ -198,5 +207,5 @@ Global routing of the 08:50 run left 2,985 tracks of overflow, which the
 channel-buffer fold, narrower M9 straps, the repair changes and the density
 limit under the straps of :doc:`congestion` brought to 3 single-track gcell
 edges. The flow now stops
-on any overflow beyond the figure listed in ``signoff/pending``. The final
-flow and whole sign-off are in :doc:`signoff_closure`.
+on any overflow beyond the figure listed in ``signoff/pending``. The whole
+sign-off of the final flow is in :doc:`signoff_strap_density`.
