@@ -109,12 +109,14 @@ Every ``ch_*`` input goes straight into a flip-flop, every other input is
 registered near its pin, and every output comes from a register, so the
 block adds no combinational path between its neighbours.
 
-Hold on ``ch_*`` is the one port figure that the chip must watch. The fast
-Liberty model, written without a driving cell, reads the ``ch_*`` input hold
-1.2 ps better than sign-off reads it with the specified BUFx4 driver (31.1 ps
-at sign-off, release views). Drive ``ch_*`` with a BUFx4 or weaker, or keep
-2 ps of your own hold margin on these inputs. The table of every port group
-is in :doc:`release`.
+The timing models are written without a driving cell, so they can read a
+port a little better than sign-off reads it with the specified BUFx4 driver.
+On the views of the 17:20 layout the fast models read hold up to 2.0 ps
+better (``rpt_*`` outputs 2.0, ``ch_ready`` 1.8, ``scan_out`` 1.9, ``ch_*``
+inputs 0.5 ps, where sign-off reads 20.0 ps on ``ch_*``), and the slow
+models read setup up to 1.6 ps better (``rpt_ready``). Drive the inputs with
+a BUFx4 or weaker, and keep 2 ps of your own hold margin and 2 ps of setup
+margin on the ports. The table of every port group is in :doc:`release`.
 
 Reset
 -----

@@ -324,4 +324,7 @@ wide in pairs 2.2 um across. Every rail climbs to each strap of its net
 through a via stack whose M4 and M6 landings block horizontal tracks, so
 wider straps cost routing in the strip (``runs/congestion.rst``), and the
 straps feed the drop analysis along their whole length, so their width adds
-no drop.
+no drop. For the same reason the placer holds the strip under each pair to
+40% cell density, and the macro grids join M5 to M8 with two cuts along
+each M8 strap, because over a macro M6 is the only horizontal signal
+layer.
