@@ -191,6 +191,15 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - 0
      - 122,839
      - :doc:`signoff_strap_density`
+   * - 19:12, clean checkout of 597cf96, release bars
+     - GDS, whole sign-off
+     - +19.1
+     - 0
+     - +10.3
+     - 3
+     - 0
+     - 122,839
+     - :doc:`signoff_strap_density`
    * - 16:22 and 16:28, reflector QR trials
      - model
      - n/a

@@ -82,3 +82,18 @@ with no setup or hold path of the macros near its limit.
    * - Loop slack, SS (lane 0 phi, psi; lane 1 phi, psi)
      - +40.2, +20.4, +29.7, +28.9 ps
      - +27.4, +24.2, +43.3, +30.1 ps
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` then ran from a clean checkout of
+``597cf96``, which adds the new ``runs/signoff.csv`` and nothing else that
+the build reads. The sign-off started at 19:12 and the whole command took 98
+minutes. The DEF was identical to the 17:20 run's, and so were the figures.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 5479 s
+   PASS  drc          3 of 3 items passed, 5502 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS chebec_cbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

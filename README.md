@@ -21,9 +21,11 @@ packer and the streamer beside the report pins.
 from the whole sign-off run of 17:20 on commit `3d8f0a9`, built from a clean
 checkout by `make signoff SIGNOFF_ARGS=--record`, which gave `SIGNOFF PASS
 chebec_cbf: 28 passed` (`runs/signoff.csv`,
-[runs/signoff_strap_density.rst](runs/signoff_strap_density.rst)). Release
-1.0 ([doc/release.rst](doc/release.rst)) rests on the earlier layout of
-commit `10a681c`.
+[runs/signoff_strap_density.rst](runs/signoff_strap_density.rst)). The
+release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+`597cf96` (the same layout with that record committed, started 19:12), gave
+`SIGNOFF PASS chebec_cbf: 29 passed` (release 1.1,
+[doc/release.rst](doc/release.rst)).
 
 ## Targets and results
 
