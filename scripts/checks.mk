@@ -11,7 +11,7 @@ CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/chebec_cbf.v
 CHECK_ROUTED_NETLIST := $(CHECKS)/routed/chebec_cbf.v
 EQUIV_NETLIST ?= $(CHECK_ROUTED_NETLIST)
 
-.PHONY: checks scan-sim reset-sim slvt loop-slack clock-tree equiv
+.PHONY: checks scan-sim reset-sim slvt loop-slack clock-tree equiv measure
 
 checks: scan-sim reset-sim slvt loop-slack clock-tree equiv
 
@@ -59,3 +59,24 @@ clock-tree: $(CHECK_ROUTED_DB) constraints/chebec_cbf_func.sdc
 	  grep -E "^(database|corner|tree|extracting|skew|group|unit|port|gate|macro|registers|CLOCK)" $$log; \
 	  [ $$status -eq 0 ] && grep -q "^CLOCK TREE PASS" $$log || { echo "clock-tree: $$corner corner failed (exit $$status), see $$log"; exit 1; }; \
 	done
+
+# Area and power by unit of the routed layout, from the sign-off's power table
+FLOW_HOME ?= /opt/orfs/flow
+MEASURE_DEF ?= $(FLOW_BUILD)/6_final.def
+MEASURE_POWER ?= $(BUILD)/signoff/chebec_cbf/power/instances.tsv
+MEASURE_LIMITS ?= signoff/chebec_cbf.limits.toml
+MEASURE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+MEASURE_LEFS := $(MEASURE_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(MEASURE_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(wildcard $(MEASURE_LEF_DIR)/fakeram*.lef)
+MEASURE_REPORT := $(BUILD)/reports/measure_units
+
+measure:
+	@[ -f $(MEASURE_POWER) ] || { echo "measure: no power table $(MEASURE_POWER), run the sign-off first"; exit 1; }
+	@[ -f $(MEASURE_DEF) ] || { echo "measure: no routed DEF $(MEASURE_DEF)"; exit 1; }
+	@mkdir -p $(dir $(MEASURE_REPORT))
+	@rm -f $(MEASURE_REPORT).rst $(MEASURE_REPORT).csv
+	$(CHECK_TIMEOUT) python3 scripts/measure_units.py --def $(MEASURE_DEF) --power $(MEASURE_POWER) --limits $(MEASURE_LIMITS) \
+	  $(foreach lef,$(MEASURE_LEFS),--lef $(lef)) --csv $(MEASURE_REPORT).csv > $(MEASURE_REPORT).rst.new \
+	  || { rm -f $(MEASURE_REPORT).rst.new; echo "measure: failed"; exit 1; }
+	@mv $(MEASURE_REPORT).rst.new $(MEASURE_REPORT).rst
+	@echo "measure: wrote $(MEASURE_REPORT).rst and $(MEASURE_REPORT).csv"
