@@ -9,7 +9,7 @@ usage: tools/equiv.sh NETLIST OUT_DIR
 Proves NETLIST (synthesized or routed) equal to the RTL with eqcheck, with
 scan_en held at 0 and scan_out taken off both designs. The reference is
 written by gatesyn ref from rtl/, and the synthesis stages in
-build/synth/stages serve as hints when they exist. EQUIV_BUDGET_S sets
+build/synth/hints serve as hints when they exist. EQUIV_BUDGET_S sets
 budget_wall_s (3600 by default). Only exit 0 of eqcheck passes.
 
 Seen to fail: the routed netlist of 06:11 with the inverter that drives
@@ -60,11 +60,15 @@ gatesyn ref --top chebec_cbf $lib_flags -I "$repo/rtl" --remove-port scan_out \
   --findings in/ref.findings -o in/ref.v "$repo"/rtl/*.v > ref.log 2>&1 || fail "reference (see $work/ref.log)"
 python3 "$repo/scripts/drop_output.py" "$netlist" scan_out in/net.v || fail "netlist copy"
 
-# Take the synthesis stages as hints
+# Take the synthesis hints
+# They hold the stages and the clock gates that synthesis made, and their
+# first lines name the keys that the job needs.
 hints=""
-if [ -d "$repo/build/synth/stages" ]; then
-  cp -al "$(realpath "$repo/build/synth/stages")" in/stages 2>/dev/null || cp -r "$repo/build/synth/stages" in/stages
-  hints="hints: ['in/stages']"
+needs=""
+if [ -f "$repo/build/synth/hints/hints.lec" ]; then
+  cp -al "$(realpath "$repo/build/synth/hints")" in/hints 2>/dev/null || cp -r "$repo/build/synth/hints" in/hints
+  hints="hints: ['in/hints']"
+  needs=$(sed -n 's/^# the job needs \(.*\)$/\1/p' in/hints/hints.lec)
 fi
 
 # Write the job
@@ -85,6 +89,7 @@ coarse_cells: true
 clock: ['core_clk']
 constants: {scan_en: 0}
 $hints
+$needs
 threads: 4
 budget_wall_s: $budget
 report_json: report.json

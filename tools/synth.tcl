@@ -26,10 +26,12 @@ read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 # Bar cells without a scan twin, scan flops and slivers
 # Every scan flop drives QN only, so registers must map to DFFHQN, which the
 # flow swaps for SDFH after the floorplan. SLVT flops are barred too, because
-# LVT is the base flavour of the registers.
+# LVT is the base flavour of the registers. ICGx1 LVT is the one clock gate,
+# because the gate-level benches model only that cell.
 set_dont_use {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
-  DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDF* ICG* DHL* DLL*
+  DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDF* DHL* DLL*
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICG*_ASAP7_75t_SL
   DFFHQN*_ASAP7_75t_SL TIE*_ASAP7_75t_SL
 }
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
@@ -59,7 +61,16 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # trial it took placed WNS from -97.6 to -81.2 ps for 0.6% more cells.
 set_timing_derate -late 1.10 -cell_delay
 
+# Gate the clocks of enabled registers
+# Each gate takes the enable of a set of registers in place of their hold
+# multiplexers. Its test enable comes out tied low, and the flow moves it to
+# scan_en with the scan swap, as on the unit gates. Without -max_bits the
+# sets were cut at 7 registers by the gate's drive, and the tree still put a
+# buffer behind 2,574 of the 2,847 gates.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 32
+
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 # Write the netlist and the counts
 write_netlist $out_dir/chebec_cbf.v
