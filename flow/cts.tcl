@@ -20,7 +20,16 @@ foreach inst [$block getInsts] {
   set wrapper [string range [$inst getName] 0 [expr {[string last . [$inst getName]] - 1}]]
   set readers {}
   set best ""
+  set sinks {}
   foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {[string match ICG* [[$sink getMaster] getName]] && ![string match *u_clock_gate* [$sink getName]]} {
+      lappend sinks {*}[[[$sink findITerm GCLK] getNet] getITerms]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
     set sink [$iterm getInst]
     if {[string first "$wrapper.rdata" [$sink getName]] != 0} continue
     lappend readers $sink
@@ -38,10 +47,12 @@ foreach inst [$block getInsts] {
 
 # Build one tree from the west clock pin
 # Clock wires are estimated on M5, where the tree is routed, and the skew is
-# bounded so that port registers stay together for the port budgets.
+# bounded so that port registers stay together for the port budgets. Smaller
+# buffers serve the leaves behind the register bank gates: with BUFx12 alone
+# the tree came 47 to 52 ps later, with more hold buffers behind it.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx12_ASAP7_75t_L} \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 30 -max_slew 50
 
 # Hang the SRAM clock pins on the register tree
@@ -81,6 +92,20 @@ proc driver_input {net} {
   }
   return ""
 }
+proc clock_feed {register} {
+  # Start above a synthesized gate, because the nets behind it stop with it
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "" && $net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      if {[string match *u_clock_gate* [$driver getName]]} break
+      return [[$driver findITerm CLK] getNet]
+    }
+    set net [driver_input $net]
+  }
+  driver_input [[$register findITerm CLK] getNet]
+}
 proc clock_arrival {iterm} {
   get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
@@ -107,7 +132,7 @@ foreach {pin register readers} $macro_clocks {
   # A net driven from farther away feeds the macro through a small tap
   # buffer beside its driver, so the long wire loads the tap and not the
   # balanced tree net.
-  set feed [driver_input [[$register findITerm CLK] getNet]]
+  set feed [clock_feed $register]
   set best ""
   set best_tap ""
   set level 0
@@ -166,6 +191,10 @@ report_clock_skew
 
 # Repair setup, then hold at both corners
 repair_timing -setup -skip_cell_moves
+# Free the delay cells for hold repair
+# The hold buffers replace the enable multiplexers that clock gating took
+# off short paths, and HB cells give more delay for their area than BUFx2.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

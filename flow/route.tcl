@@ -35,6 +35,7 @@ repair_timing -setup -few_cells -skip_cell_moves
 # strip, and at 5 ps still 1,100. The 5 ps that cover the flow's 4.4 ps of
 # optimism against sign-off (runs/timing_correlation.rst) are added on the
 # extracted routes after detailed routing.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin -1
 detailed_placement
 check_placement -verbose

@@ -37,6 +37,44 @@ proc swap_scan_flops {} {
   }
   if {$left} { error "scan: $left flops have no scan twin" }
   puts "scan: swapped $swapped flops"
+
+  # Open the clock gates in shift
+  # Synthesis ties the test enable of the gates that it adds low. Each one
+  # goes to scan_en, so that every flop behind a gate shifts.
+  set tie_nets {}
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    set tie [expr {$net eq "NULL" ? "" : [driver_inst $net]}]
+    if {$tie eq "" || ![string match TIELO* [[$tie getMaster] getName]]} {
+      error "scan: test enable of [$inst getName] is neither scan_en nor tied low"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    dict set tie_nets [$net getName] $net
+    incr gates
+  }
+
+  # Remove ties left without loads
+  foreach net [dict values $tie_nets] {
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    set tie [driver_inst $net]
+    [$tie findITerm L] disconnect
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  puts "scan: $gates clock gates take scan_en as test enable"
+}
+
+# Return the instance that drives a net
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
 }
 
 # Trace a net back through buffers and inverters to its source
@@ -275,15 +313,26 @@ proc restitch_by_clock_leaf {chain_count} {
     if {[llength $order] < 2} { error "scan: chain $chain cannot be traced" }
     set end_flop [lindex $order end]
     set rank [dict create]
+    set gate_rank [dict create]
     set keyed {}
     set position 0
     foreach inst [lrange $order 0 end-1] {
-      set leaf [[[$inst findITerm CLK] getNet] getName]
-      if {![dict exists $rank $leaf]} { dict set rank $leaf [dict size $rank] }
-      lappend keyed [list [dict get $rank $leaf] $position $inst]
+      # Group flops behind synthesized gates by the tree net above the gate
+      set leaf_net [[$inst findITerm CLK] getNet]
+      set leaf [$leaf_net getName]
+      set gate [driver_inst $leaf_net]
+      if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]] && ![string match *u_clock_gate* [$gate getName]]} {
+        set tree [[[$gate findITerm CLK] getNet] getName]
+      } else {
+        set tree $leaf
+      }
+      if {![dict exists $rank $tree]} { dict set rank $tree [dict size $rank] }
+      if {![dict exists $gate_rank $leaf]} { dict set gate_rank $leaf [dict size $gate_rank] }
+      lappend keyed [list [dict get $rank $tree] [dict get $gate_rank $leaf] $position $inst]
       incr position
     }
-    set order [lmap item [lsort -integer -index 0 $keyed] { lindex $item 2 }]
+    set keyed [lsort -integer -index 1 $keyed]
+    set order [lmap item [lsort -integer -index 0 $keyed] { lindex $item 3 }]
     lappend order $end_flop
     set net $input_net
     foreach inst $order {

@@ -55,8 +55,9 @@ set root_bterm [$block findBTerm $clock_port]
 if {$root_bterm eq "NULL" || [$root_bterm getNet] eq "NULL"} { fail "clock port $clock_port has no net" }
 
 # Walk the tree from the clock port
-# Buffers and inverters pass the walk on, a clock gate starts a subtree of
-# its own, and every other load is a sink that must be a register or macro.
+# Buffers, inverters and the register bank gates of synthesis pass the walk
+# on, a unit clock gate starts a subtree of its own, and every other load is
+# a sink that must be a register or macro.
 set queue [list [list [$root_bterm getNet] 0 ""]]
 set tree_cells 0
 set unrouted {}
@@ -64,6 +65,7 @@ set unknown {}
 set registers {}
 set macros {}
 set gates {}
+set bank_gates {}
 while {[llength $queue]} {
   lassign [lindex $queue 0] net levels gate
   set queue [lrange $queue 1 end]
@@ -77,6 +79,10 @@ while {[llength $queue]} {
     set gate_of($pin_name) $gate
     if {[$master isBlock]} {
       lappend macros $pin_name
+    } elseif {[$master findMTerm GCLK] ne "NULL" && ![string match *u_clock_gate* [$inst getName]]} {
+      lappend bank_gates [string map {\\ ""} [$inst getName]]/CLK
+      incr tree_cells
+      lappend queue [list [[$inst findITerm GCLK] getNet] [expr {$levels + 1}] $gate]
     } elseif {[$master findMTerm GCLK] ne "NULL"} {
       set gate_name [string map {\\ ""} [$inst getName]]
       lappend gates $gate_name
@@ -93,8 +99,8 @@ while {[llength $queue]} {
     }
   }
 }
-puts [format "tree: %d buffers and gates, %d clock gates, %d registers, %d macros" \
-  $tree_cells [llength $gates] [llength $registers] [llength $macros]]
+puts [format "tree: %d buffers and gates, %d unit clock gates, %d bank clock gates, %d registers, %d macros" \
+  $tree_cells [llength $gates] [llength $bank_gates] [llength $registers] [llength $macros]]
 
 # Refuse a database without a routed tree
 if {[llength $unknown]} { fail "[llength $unknown] clock loads that are no register, gate or macro ([lrange $unknown 0 2])" }
@@ -157,6 +163,9 @@ proc clock_skew {scope check} {
 }
 foreach check {setup hold} { clock_skew "all timed" $check }
 set gate_cells [get_cells [lmap name $gates { string map {[ \\[ ] \\]} $name }]]
+if {[llength $bank_gates]} {
+  set gate_cells [concat $gate_cells [get_cells [lmap pin $bank_gates { string map {[ \\[ ] \\]} [file dirname $pin] }]]]
+}
 set_disable_timing -from CLK -to ENA $gate_cells
 foreach check {setup hold} { clock_skew "without gates" $check }
 set macro_cells [get_cells [lmap name $macros { string map {[ \\[ ] \\]} [file dirname $name] }]]
@@ -166,7 +175,7 @@ foreach check {setup hold} { clock_skew "registers only" $check }
 # Take the derates off for the insertion delay itself
 unset_timing_derate
 set gate_pins [concat [lmap gate $gates { string cat $gate /CLK }] [lmap gate $gates { string cat $gate /GCLK }]]
-set arrival [read_arrivals [concat $registers $macros $gate_pins] arrival_max_rise]
+set arrival [read_arrivals [concat $registers $macros $gate_pins $bank_gates] arrival_max_rise]
 
 # Print one group
 proc group_line {kind label pins} {
@@ -247,6 +256,9 @@ dict for {gate pins} $subtrees {
   puts [format "gate   %-28s CLK %.1f, GCLK %.1f, level %d" "" [dict get $arrival $gate/CLK] \
     [dict get $arrival $gate/GCLK] $level($gate/CLK)]
 }
+
+# Show the register bank gates
+group_line bank "bank gates (CLK pins)" $bank_gates
 
 # Show each macro against the registers that take its read data
 group_line macro "all macros" $macros
