@@ -45,8 +45,8 @@ Targets
    * - Throughput
      - one 8x2 tone per 256 cycles in each lane, sustained
    * - Size
-     - about 80,000 standard cells (estimate), 18 SRAM macros; two lanes
-       accepted after trial synthesis
+     - planned at about 80,000 standard cells; 85,961 synthesized cells at
+       two lanes, the least lane count (see below); 18 SRAM macros
 
 Architecture
 ------------
@@ -101,11 +101,18 @@ sends the report.
      - The only places where kit macros and ICG cells are instantiated
 
 The lane count ``LANES`` is the size parameter. It is set in
-``rtl/cbf_config.vh`` and is accepted from 2 to 5. It is 2, because the
-trial synthesis gave 86,856 cells at two lanes and 114,895 at three
-(``runs/trial_synthesis.rst``), and two lanes come nearest the planned
+``rtl/cbf_config.vh`` and is accepted from 2 to 5. It is 2, the least count,
+because the trial synthesis gave 86,856 cells at two lanes and 114,895 at
+three (``runs/trial_synthesis.rst``), and two lanes come nearest the planned
 80,000 cells. Each lane still meets the rate of one 8x2 tone per 256 cycles,
 so the block delivers one tone every 128 cycles.
+
+The planned size no longer holds at the final RTL. The QR math stage took
+each lane's math from about 14,200 to 23,800 cells, so release 1.1
+synthesized to 110,093 cells at two lanes. Clock gating of the register banks
+removes the hold multiplexers and brings the block to 85,961 synthesized
+cells (22,446 registers) in release 1.2, which is the corrected planned size.
+The sign-off size check allows 1.5 times the planned 80,000.
 
 .. note::
 
@@ -180,6 +187,15 @@ behind a clock gate (``cbf_clock_gate`` on the kit's ICG cell). A gate's
 enable comes from a register and is forced on while its unit is in reset,
 because a synchronous reset needs clock edges to act.
 
+Inside the units, synthesis gates the clock of every register bank that has a
+load enable and at least a few bits, on ICGx1 cells of up to 32 registers
+each, in place of the hold multiplexers in front of the flip-flops. The RTL
+keeps its enables, so the gates are a property of the netlist, and the
+equivalence check proves them with the hints that synthesis writes. About
+five in six registers sit behind such a gate. Most of them load on only a
+few cycles of each tone, so the gates save most of the register and clock
+power.
+
 ``core_rst_n`` is synchronous and active low. It is registered at the west
 edge and reaches the units through a three-stage tree. The flip-flops that
 drive ``ch_ready`` and ``rpt_valid`` are reset by the first stage and released
@@ -190,7 +206,8 @@ Every flip-flop is a scan flip-flop (SDFH, which has only QN, so the chains
 invert). The flow swaps the flops after the floorplan and stitches 16 chains
 by location after the first global placement, each at most 1,500 flops long
 (1,402 to 1,404 in the release) and each ending on a reset flop. ``scan_en`` is the test enable of every clock
-gate. The SRAMs are not scanned.
+gate, the register bank gates included, so every flop shifts. The SRAMs are
+not scanned.
 
 Timing budget
 -------------
