@@ -682,6 +682,161 @@ The figures are synthesis counts after mapping.
 The stage is about 7,800 cells above its goal of 16,000 cells. No placed or
 routed timing of the stage is given here.
 
+Register live ranges
+--------------------
+
+Most registers of the stage hold a value for only part of a tone, so words
+that are never live at the same step can share storage. A register written at
+step w takes its value at the end of that step and is live from w + 1 to its
+last read. Two words can share a register when the last read of one comes at
+or before the write of the other. Nothing inside a tone waits for a
+handshake, so the ranges hold for every tone, Nt, Nc and stall. The next
+tone's beats can arrive from step 214 on, and the results hold until the
+angle engine copies them at the hand-off, which comes before the next start.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 36 7 16 15 17 9
+
+   Word,Bits,Written,Last read,Live steps,Unit
+   "``step``, ``step_ahead``, six control bits",22,every step,every step,whole tone,sequencer
+   "``tone``, ``nonzero``",385,beats 0 to 2,"212, 200","beat to 212, beat to 200",load
+   ``meta``,26,beat 3,start,beat 3 to start,metadata
+   ``v_meta``,26,start,hand-off,"to hand-off, first read 129",metadata
+   "``u_mac`` operands, slices, products, sums, controls and the issue controls",822,every step,next step,one step,MAC
+   "``u_mac.acc_re``, ``u_mac.acc_im``",128,issue + 4,"next step, directly at 12, 20, 28",until the next row,MAC
+   "``hold_re``, ``hold_im``, ``hold_length*``, ``hold_zero``, ``hold_source``",153,every step but 72,next step,"one step, 72 to 73 for X, Y",shifter
+   "``amount_re``, ``amount_im``, ``amount_d``",21,a step before a shift,the shift step,one step or more,shifter
+   "``u_root.pairs``, ``.remainder``, ``.root``",78,"30, iterates 31 to 49","49, 49, 50","31 to 49, 31 to 50",root
+   "``u_reciprocal.remainder``, ``.dividend_bits``",37,"15, 115, iterates 17 steps","32, 132","16 to 32, 116 to 132",divider
+   "``u_reciprocal.quotient``, ``.divisor_held``",35,"15, 115, iterates 17 steps","106, 136","16 to 106, 116 to 136",divider
+   ``u_cordic.x``,20,"23, 74, 94, iterates 17 steps","56, 93, 113","24 to 56, 75 to 93, 95 to 113",CORDIC
+   ``u_cordic.y``,20,"23, 74, 94, iterates 17 steps","40, 91, 114","24 to 40, 75 to 91, 95 to 114",CORDIC
+   ``u_cordic.z``,20,"23, 74, 94, iterates 17 steps","93, 111","75 to 93, 95 to 111",CORDIC
+   "``u_cordic.iteration``, ``.running``, ``.rotating``",7,"23, 74, 94, iterates",every iteration,during a run,CORDIC
+   "``norm0``, ``norm1``, ``trace_t``",82,12,"13, 13, 113","13, 13 to 113",scratch
+   "``swap``, ``n``, ``m``",55,13,"211, 96, 19","14 to 211, 14 to 96, 14 to 19",scratch
+   ``n_exponent``,7,15,74,16 to 74,scratch
+   "``gamma_re``, ``gamma_im``",56,20,98,21 to 98,scratch
+   "``g_zero``, ``g_shift``, ``gh_re``, ``gh_im``",46,22,"114, 63, 114","23 to 114, 23 to 63",scratch
+   "``det``, ``rank_one``, ``det_half_shift``",58,"28, 30","30, 220, 50","29 to 30, 31 to 220, 31 to 50",scratch
+   "``det_hat``, ``det_exponent``",26,31,"136, 114","32 to 136, 32 to 114",scratch
+   ``c_length``,7,"33, updated to 61",62,34 to 62,scratch
+   "``s_root``, ``s_shift``",23,50,"122, 128","51 to 122, 51 to 128",scratch
+   "``c_exponent``, ``m_hat``",24,62,"128, 112","63 to 128, 63 to 112",scratch
+   ``joint``,6,63,74,64 to 74,scratch
+   "``r_a``, ``r_b``, ``r_d``",57,64,"65, 66, 66","65, 65 to 66",scratch
+   "``vector_shift``, ``x_n``, ``y_n``",43,73,74,74,scratch
+   ``delta_amount``,7,74,111,75 to 111,scratch
+   "``theta``, ``k_delta``",38,93,"94, 99","94, 94 to 99",scratch
+   "``delta_j``, ``delta``",51,"105, 112","106, 113","106, 113",scratch
+   "``cos_m``, ``sin_m``, ``cos_g_*``, ``sin_g_*``",114,"118, 119, 120","122, 145, 140","119 to 122, 120 to 145, 121 to 140",scratch
+   "``ka0``, ``ka1`` and their exponents",54,128,"139, 144, 145, 150",129 to 150,scratch
+   "``p0_shift_a``, ``_c``, ``p1_shift_a``, ``_c``",24,129,"130, 131, 134, 135",130 to 135,scratch
+   "``ph0_re``, ``ph0_im``, ``ph1_last_re``, ``ph1_last_im``",68,"137, 139","140, 143","138 to 140, 140 to 143",scratch
+   "``ph1_first_re``, ``_im``, ``ph1_first_unit``",35,"141, negated at 142","145, unit 142",142 to 145,scratch
+   "``lambda2_amount``, ``lambda2_raw``",44,"114, 142","141, 143","115 to 141, 143",scratch
+   "``ka0t_*``, ``kc0t_*`` (re, im, exponent)",92,"145, 146","178, 179, exponents 147",146 to 179,scratch
+   "``col0_shift_a``, ``col0_shift_c``",12,147,"178, 179",148 to 179,scratch
+   "``ka1r``, ``kc1r``, ``ka1z``, ``kc1z`` (re, im)",152,148 to 151,"212 (Ka), 213 (Kc)",149 to 213,scratch
+   their four exponents,32,148 to 151,173,149 to 173,scratch
+   ``big_length``,7,"148, 180, updated at samples","171, 204","149 to 171, 181 to 204",scratch
+   "``upper_length``, ``upper_top``, ``upper_below``",13,"148, updated to 169",171,149 to 171,scratch
+   "``degenerate``, ``col1_shift_a``, ``col1_shift_c``",13,"171, 173","220, 212, 213","172 to 220, 174 to 213",scratch
+   "``best_row``, ``best_size``",17,"164, updated to 184",220,165 to 220,scratch
+   "``best_re``, ``best_im``",36,"164, updated to 184",197,165 to 197,scratch
+   ``last_re``,18,172 + 2r,197,173 + 2r to 197,scratch
+   "``pair_shift``, ``pair_last_re``, ``pair_row_*``",61,"195, 202, 203","202, 206 + 2r, 206 + 2q","196 to 202, 203 to 220, 204 to 218",scratch
+   "``write_col0``, ``write_col1``, ``write_row``, ``write_re``, ``write_im``",41,every step,next step,one step,write
+   "``v_data`` column 1 slots, ch then V(k,1)",288,"76 + 4k, 206 + 2k","199 + 2k, hand-off","77 + 4k to 199 + 2k, 207 + 2k on",result
+   ``v_data`` column 0 slots,255,172 + 2k,hand-off,173 + 2k to hand-off,result
+   "``v_lambda1``, ``v_lambda2``",64,"113, 143",hand-off,"114 or 144 to hand-off",result
+
+Here k is a row, r the last row and q the row of the rank-one pair (at most 6).
+The last read of ``tone`` is the issue of row 7 at step 212, a step before the
+release. Bits are synthesized widths, and the rows add up to 3,826, exactly
+the registers of ``g_lane[0].u_lane.u_math`` in the netlist of the sign-off
+synthesis (110,093 cells, 22,446 registers), which you can count with
+
+.. code-block:: sh
+
+   grep -E '^ *DFF' build/synth/chebec_cbf.v | grep -c 'g_lane\[0\]\.u_lane\.u_math\.'
+
+By unit that is 950 bits in the MAC, 78 in the root, 72 in the divider, 67 in
+the CORDIC, 174 in the shifter, 1,378 of scratch words, 385 of tone, 52 of
+metadata, 607 of results and 63 in the sequencer and write stage. The RTL
+declares 54 bits more that nothing in the lane reads. With the 45 of them that
+reach the stage's outputs the count is 3,871, as for the stage in `Size`_.
+
+No more than 347 scratch bits are live at any step (165 to 171), which bounds
+what sharing can save. The groups below colour the scratch words by interval,
+each group being one register as wide as its widest word. M1 to M9 and six
+words left alone (``ka1z_re``, ``kc1z_re``, ``kc1z_im``, ``best_re``,
+``best_im``, ``last_re``) give the 15 registers that steps 173 to 178 need.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 61 13 12 14
+
+   Words sharing one register,Bits before,Bits after,Added select inputs
+   "V1 ``s_shift`` with ``det_half_shift`` (equal values)",8,4,0
+   "G1 ``norm0``, then ``n``",54,27,27
+   "G2 ``norm1``, then ``m``, ``det``, ``delta``, ``lambda2_raw``",176,53,91
+   "M1 ``gh_re``, ``cos_m``, ``ka0``, ``ph1_last_re``, ``ka0t_re``, ``pair_last_re``",111,19,0
+   "M2 ``gh_im``, ``sin_m``, ``ka1``, ``ka0t_im``, ``pair_row_im``",94,19,0
+   "M3 ``det_hat``, ``ph0_re``, ``ph1_first_re``, ``kc0t_re``, ``pair_row_re``",90,19,0
+   "M4 ``r_a``, ``x_n``, ``theta``, ``delta_j``, ``cos_g_re``, ``ka1r_re``",114,20,19
+   "M5 ``r_b``, ``y_n``, ``k_delta``, ``cos_g_im``, ``kc0t_im``",93,19,18
+   "M6 ``r_d``, ``sin_g_re``, ``kc1r_re``",57,19,19
+   "M7 ``sin_g_im``, ``ph1_first_im``, ``ka1r_im``",55,19,0
+   "M8 ``ph0_im``, ``kc1r_im``",36,19,0
+   "M9 ``ph1_last_im``, ``ka1z_im``",36,19,0
+   "S1 ``n_exponent``, ``kc0t_exponent``, ``kc1r_exponent``",23,7,0
+   "S2 ``det_exponent``, ``kc1z_exponent``",15,7,0
+   "S3 ``vector_shift``, ``delta_amount``, ``lambda2_amount``, ``pair_shift``",28,7,21
+   "S4 ``c_length``, then ``c_exponent``, ``big_length``",19,7,5
+   "S5 ``ka0_exponent``, then ``ka0t_exponent``",16,8,8
+   "S6 ``ka1_exponent``, then ``ka1z_exponent``",16,8,8
+   "S7 each ``p0`` or ``p1`` term shift with its ``col0`` or ``col1`` one (4 registers)",48,24,24
+   Total,"1,089",324,240
+
+The groups save 765 bits a lane, a fifth of the stage's registers. An added
+select input is one 2-input select on one bit for a source beyond the first.
+M1 to M3, M7 to M9, S1 and S2 need none, because each loads all its words
+from one shifter lane or from ``amount_re``. At 0.3645 um2 a flip-flop after
+scan swap and 0.087 um2 a select, that is about 258 um2 a lane, before any
+credit for the hold selects of the merged registers.
+
+In G1 and G2 the norm registers swap at step 13 when n1 > n0, so they then
+hold n and m. ``s_shift`` always equals ``det_half_shift``, which is 0 when
+det is 0. S1 and S2 hold sign-extended 7-bit amounts, and in S4 to S6 the
+later word is computed in place. The forced values of ``r_b`` and of the phase
+references must be gated with their own write step.
+
+No register of the MAC, root, divider or CORDIC is shared, because a select
+in their loops would lengthen the latest paths. ``m_hat``, ``g_shift``,
+``joint`` and ``s_root`` keep their registers, because they feed the joint
+scale at step 63 and the second latest path of the synthesis estimate
+(``m_hat`` to ``amount_im``, 15.1 ps of slack), which G1's fan-out on ``n``
+also reaches. Where a register mixes sources, the shifter's input should come
+last. Words placed in the result registers before their writes would save
+about 230 bits more, but the ports would then change while ``v_valid`` is low.
+
+The ranges come from ``rtl/cbf_lane_math.v`` and its units with the schedule
+above, and the widths from the synthesized netlist. A copy of the unit
+testbench outside the repository overwrote every scratch, root, divider,
+CORDIC, load and result register with random values at each step outside its
+range. The 3,940 tones of the unit test's case files and its seed 99 set
+stayed bit-exact, also with beat gaps and ``v_ready`` stalls. Overwriting at
+the last read alone changed results for 121 of the 125 registers and slots,
+and the other four (``degenerate``, ``best_size``, ``u_root.pairs``,
+``u_reciprocal.dividend_bits``) are read there only by tones the sets lack.
+No RTL, test, model or vector file was changed, and release 1.2 keeps every
+register of the stage. The sharing is not built yet. With the register bank
+clock gates of release 1.2, a shared register also needs its enable to be the
+OR of its words' write steps, so the estimate above holds only if the merged
+words keep their gates.
+
 Verification
 ------------
 
