@@ -28,7 +28,8 @@ Cells:
                     only, so neither macros nor physical-only cells
   registers         standard cells whose master is DFF*, SDF*, DHL* or DLL*
   layout-added      cells without a hierarchical name that do not come from
-                    synthesis (_NNN_), such as rebuffer*, hold*, load_slew*,
+                    synthesis (_NNN_, and clockgate$_NNN for its register
+                    bank gates), such as rebuffer*, hold*, load_slew*,
                     remap*, input*, output*, scan_*_buffer and clkbuf*, and
                     named cells that the DEF marks SOURCE TIMING
 
@@ -98,7 +99,7 @@ SRAM_PINS = {"addr_in": "address", "wd_in": "write data", "we_in": "write enable
              "ce_in": "chip enable", "w_mask_in": "write mask", "clk": "clock", "rd_out": "read data"}
 CLASS_ORDER = ["scan enable", "clock-gate enable", "reset", "scan hop", "macro input", "macro output",
                "input port", "output port", "lane-internal", "unit-internal", "cross-unit", "no driver or load"]
-SYNTH_NAME = re.compile(r"^_\d+_$")
+SYNTH_NAME = re.compile(r"^(_\d+_|clockgate\$_\d+)$")
 ADDED_KEY = re.compile(r"^[A-Za-z]+(?:_[A-Za-z]+)*")
 LANE_NAME = re.compile(r"^g_lane\[(\d+)\]\.(u_lane\.u_math\.)?")
 
