@@ -103,9 +103,6 @@ def main():
         for corner in ("ss", "ff"):
             for group, label in GROUPS:
                 for check in ("setup", "hold"):
-                    if mode == "shift" and check == "hold":
-                        skipped.append("%s %s %s of %s" % (mode, corner, check, label))
-                        continue
                     own = measured.get(("endpoint_slack", "netlist", mode, corner, group, check))
                     theirs = signoff.get((mode, corner, group, check))
                     compared += 1
