@@ -92,13 +92,8 @@ def main():
     # Hold the view constraints on the netlist to sign-off's slack
     # Every group, check, mode and corner must agree, or the plain budgets
     # are not the ones that sign-off judged.
-    # Shift-mode hold is left out and listed: sta passes no clock edge
-    # through a clock gate whose test enable is held at 1, so the registers
-    # behind the lane and ingest gates, where sign-off's worst shift hold
-    # paths end, are untimed in a plain session. Sign-off times them itself.
     compared = 0
     differing = 0
-    skipped = []
     for mode in ("func", "shift"):
         for corner in ("ss", "ff"):
             for group, label in GROUPS:
@@ -112,8 +107,6 @@ def main():
                                         (mode, corner, check, label, text(own), text(theirs)))
     print("netlist with view constraints: %d of %d group slacks within %.1f ps of sign-off's"
           % (compared - differing, compared, SIGNOFF_TOLERANCE_PS))
-    for item in skipped:
-        print("not compared: %s (registers behind clock gates are untimed in sta with scan_en at 1)" % item)
 
     # Set the models' slack beside the netlist's and sign-off's
     # Functional mode, setup at SS and hold at FF, as the chip will time it.
