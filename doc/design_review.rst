@@ -8,7 +8,8 @@ as in :doc:`verification`. Items R1 to R8 come from the first review, C1 to C3
 from a second review of the plan, A1 to A5 from the review of the math
 stage's first change of method, and Q1 to Q8 from the review of its present
 plan (a QR of H^H in closed form with a Jacobi step on R), each made in the
-same way before the stage's RTL was written.
+same way before the stage's RTL was written. P1 and P2 come from the review
+of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +227,25 @@ same way before the stage's RTL was written.
        :doc:`math_stage` and stays open in ``signoff/pending`` until the
        specification's owner accepts it or the budget changes.
      - the accuracy run of the math unit test; ``runs/math_reflector_trial.py``
+   * - P1
+     - The specification still said that two lanes come nearest the planned
+       80,000 cells, while the final RTL synthesized to 110,093 cells at the
+       least lane count.
+     - minor
+     - The specification gives the planned size, the QR math stage as the
+       cause of the growth, and 85,961 cells with the register bank gates of
+       release 1.2 as the corrected size. The README's size row follows.
+     - sign-off size; synthesis log
+   * - P2
+     - The unit gates sat at the ends of the root tree and the gated
+       subtrees were built of BUFx12 alone, with 440 ps of insertion delay
+       at SS, half the period.
+     - moderate
+     - The tree takes BUFx4 to BUFx12, which gave 47 to 52 ps less insertion
+       than BUFx12 alone on the gated netlist, and about 800 register bank
+       gates cut the clock power from 13.0 to 8.6 mW. The insertion
+       delay itself rose by 46 ps against release 1.1, because the bank gates
+       and their leaves add a level. Levels before and after each unit gate
+       are in ``runs/area_power.rst``. Moving the unit gates and rebuilding
+       the trunk were not tried.
+     - ``make clock-tree``; sign-off clocks and power

@@ -50,8 +50,9 @@ Clock
 
 ``core_clk`` is the only clock, 900.9 ps in functional mode and 5 ns in scan
 shift. The block builds its own tree from the west pin. The clock arrival
-at the registers, measured by ``make clock-tree`` on the final database, is
-the insertion delay that the chip's tree must allow for:
+at the registers, measured by ``make clock-tree`` on the final database of
+release 1.2 (build of 23:44), is the insertion delay that the chip's tree
+must allow for:
 
 .. list-table::
    :header-rows: 1
@@ -61,17 +62,20 @@ the insertion delay that the chip's tree must allow for:
      - ``ch_*`` port registers (mean)
      - ``rpt_*`` port registers (mean)
    * - Slow (SS)
-     - 398.2 / 421.8 / 451.6 ps
-     - 448.2 ps
-     - 418.2 ps
+     - 443.2 / 468.1 / 498.8 ps
+     - 486.9 ps
+     - 461.4 ps
    * - Fast (FF)
-     - 246.1 / 257.9 / 277.3 ps
-     - 273.3 ps
-     - 257.9 ps
+     - 260.8 / 274.8 / 293.4 ps
+     - 282.6 ps
+     - 270.5 ps
 
-The SRAM macros are clocked ahead of their read registers on purpose
-(41 to 98 ps at the slow corner), which gives their read data more of the
-cycle and their inputs hold margin.
+The insertion delay is 46 ps longer at SS than in release 1.1 (398.2 /
+421.8 / 451.6 ps), because about 800 register bank gates and their leaf
+buffers now sit between the tree and five in six registers. The SRAM macros
+are clocked ahead of their read registers on purpose (47 to 105 ps at the
+slow corner), which gives their read data more of the cycle and their
+inputs hold margin.
 
 Port timing
 -----------
@@ -111,12 +115,13 @@ block adds no combinational path between its neighbours.
 
 The timing models are written without a driving cell, so they can read a
 port a little better than sign-off reads it with the specified BUFx4 driver.
-On the views of the 17:20 layout the fast models read hold up to 2.0 ps
-better (``rpt_*`` outputs 2.0, ``ch_ready`` 1.8, ``scan_out`` 1.9, ``ch_*``
-inputs 0.5 ps, where sign-off reads 20.0 ps on ``ch_*``), and the slow
-models read setup up to 1.6 ps better (``rpt_ready``). Drive the inputs with
-a BUFx4 or weaker, and keep 2 ps of your own hold margin and 2 ps of setup
-margin on the ports. The table of every port group is in :doc:`release`.
+On the views of the release 1.2 layout the fast models read hold up to
+1.5 ps better (``ch_ready`` and ``rpt_*`` outputs 1.5, ``scan_out`` 1.2,
+``ch_*`` inputs 0.4 ps, where sign-off reads 16.3 ps on ``ch_*``), and the
+slow models read setup up to 1.3 ps better (``rpt_ready``). Drive the inputs
+with a BUFx4 or weaker, and keep 2 ps of your own hold margin and 2 ps of
+setup margin on the ports. The table of every port group is in
+:doc:`release`.
 
 Reset
 -----
@@ -145,6 +150,9 @@ at sign-off is given in :doc:`release` per rail, with every macro at its
 full-rate power (3.0 mW for a 256x256, 1.8 mW for a 256x128 and 0.6 mW for a
 256x32) and the supply ideal at every strap. The chip's own grid drop adds
 to the block's, so budget the chip's grid for 3% less the block's figure.
+On the workload at TT the block draws 120.4 mW in release 1.2, of which
+90.9 mW is the macros' estimate and 29.4 mW the standard cells (sign-off
+power of the 23:44 run).
 
 Views
 -----
@@ -180,10 +188,12 @@ names) and stops if that run is missing or judged another DEF.
 Each view is read again in a fresh session: the GDS in KLayout, the LEF in
 openroad against the layout, and the netlist with the Liberty, SPEF and each
 view's constraints in sta. The netlist with the view constraints must give
-sign-off's port slack within 0.5 ps in functional mode and in shift-mode
-setup. Shift-mode hold is not compared, because sta passes no clock edge
-through a clock gate whose test enable is held at 1, so the registers behind
-the lane and ingest gates are untimed there. Sign-off times them.
+sign-off's port slack within 0.5 ps in both modes, setup and hold. Note that
+sta passes no clock edge through a clock gate whose test enable is held at
+1, which in scan shift leaves every register behind a gate untimed (five in
+six). The check therefore cuts each gate's test enable from ``scan_en`` in
+its shift-mode session, and your own shift-mode timing of the netlist needs
+the same treatment or a timer that passes the clock through an open gate.
 
 Estimates
 ---------

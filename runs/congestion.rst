@@ -152,3 +152,16 @@ with no marker in every build. The static drop of the 16:30 build, from
 2.77% on VSS (19.4 mV at (18.3, 74.3)), against 2.02% and 2.80% in the
 release build. A rebuild of 17:01 with eight threads in place of six gave
 the same databases.
+
+Clock-gated netlist
+-------------------
+
+The register bank gates of release 1.2 (``runs/area_power.rst``) changed
+the netlist under the same floorplan and grid. The last global route of its
+builds left 3 to 7 single-track edges, and the release build (23:44, the
+same DEF as the trial of 23:21) left 6, beside the strap pairs at x = 85,
+108, 150 and 152 um in the lower half of the strip (y = 12.5 to 38.2 um),
+each with capacity 19 to 23 and usage one over. Detailed routing ended with
+no marker. ``route-overflow`` in ``signoff/pending`` now lists 6. A tree of
+BUFx4 to BUFx12 on the netlist without HB delay cells left 26 edges, and a
+clock slew aim of 65 ps left 12; neither was taken.

@@ -209,6 +209,24 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - n/a
      - n/a
      - :doc:`math_reflector`
+   * - 22:58 to 23:21, register bank gate trials
+     - GDS
+     - +15.4
+     - 0
+     - +8.0
+     - 6
+     - 0
+     - 99,899
+     - :doc:`area_power`
+   * - 23:44, clean checkout of 5908389
+     - GDS, whole sign-off
+     - +15.4
+     - 0
+     - +8.0
+     - 6
+     - 0
+     - 99,899
+     - :doc:`signoff_clock_gating`
 
 The lane count comes from :doc:`trial_synthesis`.
 
@@ -217,4 +235,6 @@ channel-buffer fold, narrower M9 straps, the repair changes and the density
 limit under the straps of :doc:`congestion` brought to 3 single-track gcell
 edges. The flow now stops
 on any overflow beyond the figure listed in ``signoff/pending``. The whole
-sign-off of the final flow is in :doc:`signoff_strap_density`.
+sign-off of the strap-column flow is in :doc:`signoff_strap_density`, and
+that of release 1.2, with the register bank gates of :doc:`area_power`, in
+:doc:`signoff_clock_gating`.
