@@ -227,6 +227,15 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - 0
      - 99,899
      - :doc:`signoff_clock_gating`
+   * - 01:50, clean checkout of 893dba5, release bars
+     - GDS, whole sign-off
+     - +15.4
+     - 0
+     - +8.0
+     - 6
+     - 0
+     - 99,899
+     - :doc:`signoff_clock_gating`
 
 The lane count comes from :doc:`trial_synthesis`.
 

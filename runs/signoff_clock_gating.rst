@@ -97,3 +97,13 @@ shift session, and compares shift-mode hold as well.
 
 Not analysed: the hold slack at SS fell from 32.9 to 19.8 ps, and the
 macro clock leads spread to 47 to 105 ps at SS. Neither is near a limit.
+
+The release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of ``893dba5`` (this record committed, nothing else in the build
+changed), started at 01:50 and took 130 minutes. Its DEF equalled this
+run's, and it ended:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS chebec_cbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -17,55 +17,62 @@ order of the data flow: lane 1 and lane 0 under the channel buffer, with its
 read registers and ingest in a band along the macros, then the SNR unit, the
 packer and the streamer beside the report pins.
 
-**Status: signed off, with two items open (below).** The figures below come
-from the whole sign-off run of 17:20 on commit `3d8f0a9`, built from a clean
-checkout by `make signoff SIGNOFF_ARGS=--record`, which gave `SIGNOFF PASS
-chebec_cbf: 28 passed` (`runs/signoff.csv`,
-[runs/signoff_strap_density.rst](runs/signoff_strap_density.rst)). The
-release run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-`597cf96` (the same layout with that record committed, started 19:12), gave
-`SIGNOFF PASS chebec_cbf: 29 passed` (release 1.1,
-[doc/release.rst](doc/release.rst)).
+**Status: signed off, with two items open (below).** Release 1.2 rests on
+the whole sign-off run of 23:44 on commit `5908389`, built from a clean
+checkout by `make signoff SIGNOFF_ARGS=--record`, which gave `SIGNOFF PASS chebec_cbf: 28 passed`
+(`runs/signoff.csv`,
+[runs/signoff_clock_gating.rst](runs/signoff_clock_gating.rst)). The release
+run, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+`893dba5` (the same layout with that record committed), gave
+`SIGNOFF PASS chebec_cbf: 29 passed` ([doc/release.rst](doc/release.rst)). Release 1.2 gates
+the clocks of the register banks, which took 11.1% of the standard-cell area
+and 46% of the power outside the macros
+([runs/area_power.rst](runs/area_power.rst)).
 
 ## Targets and results
 
+Release 1.1 is the 17:20 run on `3d8f0a9` (layout of the 17:12 build),
+release 1.2 the 23:44 run on `5908389` (layout of the same run's build).
 Figures that rest on the fakeram macros' typical-only views (SRAM paths,
 power, drop) are estimates.
 
-| Target (specification) | Result | Source |
-|---|---|---|
-| core_clk 1.11 GHz at SS, setup | func +29.2 ps at SS, TNS 0 (the flow's own report: +19.1 ps) | sign-off slack |
-| Hold at every corner | func +11.3 ps at FF, +19.1 ps at TT, +32.9 ps at SS | sign-off slack |
-| Scan shift at 200 MHz | +2.105 ns setup at SS, hold +11.3 ps at FF | sign-off slack |
-| Uncertainty 27 ps setup, 8 ps hold; port budgets 315 ps (ch), 405 ps (rpt) | constrained as specified | sign-off sdc, constrained |
-| Throughput, one 8x2 tone per 256 cycles per lane | 225 cycles per tone per lane (112.50 a tone with 2 lanes) | bench `test=workload`, sign-off goals |
-| Lane count 2 to 5 | 2 lanes, 110,093 synthesized cells, 22,446 registers | synthesis, sign-off size |
-| 18 SRAM macros | 12 x 256x128, 4 x 256x256, 2 x 256x32 | sign-off macros |
-| 4:1 outline, fixed at RTL freeze from 63% | die 517.32 x 132.84 um (68,720.8 um2, goal at most 68,721); the present netlist asks for 67.2% of the frozen core, 71.2% after routing as sign-off counts it | floorplan, sign-off goals |
-| Pins: ch north, rpt south, clock, reset and scan west | met | `make check-floorplan` |
-| Signals on M1 to M7, power on M8 and M9 | met | sign-off routing |
-| Static IR drop at most 3% per rail | VDD 2.27%, VSS 2.77% (19.4 mV at (18.3, 74.3), in the west margin beside bank 0) | sign-off ir |
-| SLVT at most 32% of cells | 7.94% of 122,839 cells (LVT 113,088, SLVT 9,751) | `make slvt` |
-| Angle-engine loops single-cycle, no exception | lane 0: phi +27.4 ps, psi +24.2 ps; lane 1: phi +43.3 ps, psi +30.1 ps (SS, extracted) | `make loop-slack` |
-| Full scan, 16 chains | 16 chains of 1,402 to 1,404 flops, every bit shifted through | `make scan-sim` |
-| No control output unknown after reset | met on RTL, synthesized and routed netlists | `make reset-sim` |
-| Routed netlist equal to the RTL (scan_en = 0) | proved | `make equiv`, sign-off equiv and rtl |
-| Clock | register skew 53.4 ps at SS (31.2 ps at FF), insertion 398 to 452 ps at SS; sign-off 44.5 ps of skew, 440 ps of latency, 28.8 ps at the port registers, 33.7 ps clock slew | `make clock-tree`, sign-off clocks |
-| Router and DRC violations | 0 router violations, 0 DRC markers beyond a stock block's (146 of 728 windows) | sign-off routing, drc |
-| Global-route overflow | 3 gcell edges of one track (listed in `signoff/pending`) | flow route stage |
-| Coverage, mutants | 99.6% lines, 99.2% branches; 27 of 30 and 18 of 20 mutants caught (survivors argued in doc/verification.rst) | sign-off coverage, mutants |
-| Power on the workload | 145.7 mW at the typical corner, 90.9 mW of it in the macros (estimate) | sign-off power |
+| Target (specification) | Release 1.1 | Release 1.2 | Source |
+|---|---|---|---|
+| core_clk 1.11 GHz at SS, setup | +29.2 ps at SS (flow +19.1 ps) | +21.8 ps at SS (flow +15.4 ps) | sign-off slack |
+| Hold at every corner | +11.3 ps FF, +19.1 ps TT, +32.9 ps SS | +10.2 ps FF, +17.5 ps TT, +19.8 ps SS | sign-off slack |
+| Scan shift at 200 MHz | +2.105 ns setup at SS, hold +11.3 ps at FF | +2.320 ns setup at SS, hold +10.2 ps at FF | sign-off slack |
+| Uncertainty 27 ps setup, 8 ps hold; port budgets 315 ps (ch), 405 ps (rpt) | constrained as specified | constrained as specified | sign-off sdc, constrained |
+| Throughput, one 8x2 tone per 256 cycles per lane | 225 cycles per tone per lane | 225 cycles per tone per lane | bench `test=workload`, sign-off goals |
+| Lane count 2 to 5; size planned at about 80,000 cells | 2 lanes, 110,093 synthesized cells (sign-off counts 110,075) | 2 lanes, 85,961 synthesized cells (sign-off counts 85,943), 22,446 registers, 803 bank clock gates | synthesis log, sign-off size |
+| 18 SRAM macros | 12 x 256x128, 4 x 256x256, 2 x 256x32 | same | sign-off macros |
+| 4:1 outline, fixed at RTL freeze from 63% | die 517.32 x 132.84 um; 71.2% after routing as sign-off counts it | same die; 68.1% after routing | floorplan, sign-off goals |
+| Standard cells after routing | 122,839 cells, 18,426.6 um2 | 99,899 cells, 16,376.6 um2 (11.1% less) | sign-off placement, `make measure` |
+| Pins: ch north, rpt south, clock, reset and scan west | met | met | `make check-floorplan` |
+| Signals on M1 to M7, power on M8 and M9 | met | met | sign-off routing |
+| Static IR drop at most 3% per rail | VDD 2.27%, VSS 2.77% | VDD 1.87%, VSS 1.91% (13.4 mV at (297.0, 110.5), at the exponent macro) | sign-off ir |
+| SLVT at most 32% of cells | 7.94% | 9.04% | `make slvt` |
+| Angle-engine loops single-cycle, no exception | lane 0 phi +27.4, psi +24.2 ps; lane 1 phi +43.3, psi +30.1 ps | lane 0 phi +33.1, psi +35.5 ps; lane 1 phi +31.1, psi +39.8 ps | `make loop-slack` |
+| Full scan, 16 chains | 1,402 to 1,404 flops a chain, every bit shifted | same, with every bank gate opened by `scan_en` | `make scan-sim` |
+| No control output unknown after reset | met on RTL, synthesized and routed netlists | met | `make reset-sim` |
+| Routed netlist equal to the RTL (scan_en = 0) | proved | proved, bank gates by the synthesis hints | `make equiv`, sign-off equiv and rtl |
+| Clock | register skew 53.4 ps at SS, insertion 398 to 452 ps at SS; sign-off skew 44.5 ps, latency 440 ps, port skew 28.8 ps, slew 33.7 ps | register skew 55.7 ps at SS (32.6 ps at FF), insertion 443 to 499 ps at SS; sign-off skew 51.5 ps, latency 474 ps, port skew 22.4 ps, slew 35.0 ps | `make clock-tree`, sign-off clocks |
+| Router and DRC violations | 0, 0 beyond a stock block's | 0, 0 beyond a stock block's (146 of 728 windows) | sign-off routing, drc |
+| Global-route overflow | 3 gcell edges of one track | 6 gcell edges of one track (listed in `signoff/pending`) | flow route stage |
+| Coverage, mutants | 99.6% lines, 99.2% branches; 27 of 30 and 18 of 20 | 99.6% lines, 99.2% branches; 27 of 30 and 18 of 20 | sign-off coverage, mutants |
+| Power on the workload | 145.7 mW at TT, 54.8 mW outside the macros | 120.4 mW at TT, 29.4 mW outside the macros (46% less) | sign-off power, `make measure` |
 
 ## Closed and open
 
-Closed in the last rounds: the static drop on VSS (the pin-channel straps
-had lost their via stacks), the worst setup path (the channel port is now
-registered at its inputs), the clock skew of the macro hook-up, the
-correlation of the flow's timing with sign-off's, the bank mux of the
-channel buffer (folded), and the math stage's accuracy (column 1's error no
-longer grows with sigma1/sigma2). Global-route overflow fell from 9 to 3
-edges with a density limit under the strap columns, incremental rerouting of
-repaired nets and two-cut macro stacks. Each has a record in `runs/`.
+Closed in release 1.2: area and power. Synthesis gates the clock of every
+set of enabled registers (803 gates for 18,809 of the 22,446 registers), the
+tree takes BUFx4 to BUFx12, and hold repair may use the HB delay cells.
+Standard-cell area fell by 11.1% and power outside the macros by 46%
+([runs/area_power.rst](runs/area_power.rst), `make measure`). The
+specification gives the corrected planned size. Earlier rounds closed the
+static drop on VSS, the worst setup path, the clock skew of the macro
+hook-up, the correlation of the flow's timing with sign-off's, the bank mux
+of the channel buffer and the math stage's accuracy. Each has a record in
+`runs/`.
 
 Open, each listed in `signoff/pending` with its best figure and cause:
 
@@ -78,9 +85,18 @@ Open, each listed in `signoff/pending` with its best figure and cause:
   schedule needs 351 steps against 255
   ([runs/math_reflector.rst](runs/math_reflector.rst)). It awaits the
   specification owner's decision.
-- `route-overflow`: global routing leaves 3 gcell edges one track over the
-  reserve, under the M9 strap pairs at the top of the strip; detailed
+- `route-overflow`: global routing leaves 6 gcell edges one track over the
+  reserve, beside M9 strap pairs in the lower half of the strip; detailed
   routing ends with no marker ([runs/congestion.rst](runs/congestion.rst)).
+
+Also open, not a sign-off miss:
+
+- The clock insertion delay rose by 46 ps at SS with the bank gates (443 to
+  499 ps), and the hold buffers from 2,963 to 4,944, most on scan hops
+  between flops under different gates.
+- The math stage's registers are listed by live range in
+  [doc/math_stage.rst](doc/math_stage.rst); sharing storage would save 765
+  of 3,826 bits a lane, but is not built.
 - The SRAM figures rest on typical-only fakeram views and are estimates.
 
 ## Using the repository
@@ -93,10 +109,11 @@ signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks, as continuous integration runs them: sign-off of the sources (lock, design, bench, coverage, mutants), the unit tests, the vectors against the model, the full-size flow through routing and GDS, early sign-off, the floorplan, closure and equivalence checks. It ends with `N passed, N failed` (22.8 minutes in a fresh folder, dry run of commit `3d8f0a9`). |
+| `make test` | The landing checks, as continuous integration runs them: sign-off of the sources (lock, design, bench, coverage, mutants), the unit tests, the vectors against the model, the full-size flow through routing and GDS, early sign-off, the floorplan, closure and equivalence checks. It ends with `N passed, N failed` (24.7 minutes in a fresh folder with an empty HOME, dry run of commit `5908389`). |
 | `make flow` | Synthesis, floorplan, placement, clock tree, routing and GDS, each stage redone only when the content of its inputs changes (about 8 minutes) |
 | `make signoff` | Builds everything that is out of date, runs the project's own checks and the whole sign-off, four checks at a time; `SIGNOFF_ARGS=--record` or `--release` are passed on |
 | `make checks` | Scan shift, four-state reset, SLVT share, loop slack, clock tree and equivalence |
+| `make measure` | Standard-cell area, registers and power by unit, and the added buffers by path class, from the routed DEF and sign-off's power table |
 | `make views` | The hand-off views after `make signoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC per mode and corner, each read again in a fresh session |
 | `make doc/images/chebec_cbf_units.png` | The picture above, from the final DEF |
 | `bash tests/run_bench.sh` | The testbench's runs in Verilator |
