@@ -182,14 +182,15 @@ beat 3 the tone starts as soon as the output is free: at once when
 cycle after the start. With beats on consecutive cycles and a free output,
 ``v_valid`` rises 225 cycles after beat 0 at every Nt and Nc.
 
-The tone register is read for the last time at step 213, so ``load_ready``
-rises at step 214 and the next tone loads while the current one finishes.
-When the next tone is loaded by then and ``v_ready`` is high, tones start 222
-cycles apart. In a lane the angle engine takes 225 cycles per tone, so the
-math stage finishes first and its loaded tone waits for the hand-off. The
-lane's rate stays at one tone per 225 cycles, as long as the channel buffer
-delivers the next tone's four beats within 225 - 214 = 11 cycles of
-``load_ready``.
+The tone register is read for the last time at step 212, by the issue of
+row 7 in the last pass. The sequencer releases it at step 213
+(``STEP_RELEASE``), so ``load_ready`` rises at step 214 and the next tone
+loads while the current one finishes. When the next tone is loaded by then
+and ``v_ready`` is high, tones start 222 cycles apart. In a lane the angle
+engine takes 225 cycles per tone, so the math stage finishes first and its
+loaded tone waits for the hand-off. The lane's rate stays at one tone per
+225 cycles, as long as the channel buffer delivers the next tone's four beats
+within 225 - 214 = 11 cycles of ``load_ready``.
 
 Nt, Nc and the meta word are captured in ``v_meta`` when the tone starts and
 are used from there to the end of the tone, never from the load register.

@@ -43,6 +43,7 @@ module tb_lane_math;
     integer     gaps;
     integer     seed;
     integer     sent;
+    integer     taken;
     integer     checked;
     integer     errors;
     longint     cycle;
@@ -69,43 +70,52 @@ module tb_lane_math;
         return n;
     endfunction
 
-    // Send every tone as soon as the stage is ready
+    // Send every tone as soon as the stage is ready, driving on the falling edge.
+    // A nonblocking assignment in an initial block runs as a blocking one in Verilator
+    // 5.046, so a beat driven at the rising edge reached the stage a cycle early there.
     initial begin : feeder
         integer t;
         integer beat;
         integer wait_cycles;
         wait (rst == 1'b0);
         for (t = 0; t < tones; t = t + 1) begin
-            @(posedge clk);
+            @(negedge clk);
             while (!load_ready) begin
-                @(posedge clk);
+                @(negedge clk);
             end
             for (beat = 0; beat < 4; beat = beat + 1) begin
                 if (gaps != 0) begin
                     wait_cycles = $urandom % 3;
                     while (wait_cycles > 0) begin
-                        load_valid <= 1'b0;
-                        @(posedge clk);
+                        load_valid = 1'b0;
+                        @(negedge clk);
                         wait_cycles = wait_cycles - 1;
                     end
                 end
-                load_valid <= 1'b1;
-                load_beat  <= beat[1:0];
-                load_data  <= cases[t * FIELDS + beat][127:0];
-                if (beat == 3) begin
-                    meta_cycle[t] = cycle;
-                end
-                if (beat == 0) begin
-                    start_cycle[t] = cycle;
-                    if (t > 0 && gaps == 0) begin
-                        if (cycle - start_cycle[t - 1] > interval_max) interval_max = cycle - start_cycle[t - 1];
-                        if (cycle - start_cycle[t - 1] < interval_min) interval_min = cycle - start_cycle[t - 1];
-                    end
-                end
-                @(posedge clk);
+                load_valid = 1'b1;
+                load_beat  = beat[1:0];
+                load_data  = cases[t * FIELDS + beat][127:0];
+                @(negedge clk);
             end
-            load_valid <= 1'b0;
+            load_valid = 1'b0;
             sent = sent + 1;
+        end
+    end
+
+    // Record the edges at which the stage takes beat 0 and the meta beat
+    always @(posedge clk) begin
+        if (!rst && load_valid) begin
+            if (load_beat == 2'd0) begin
+                start_cycle[taken] = cycle;
+                if (taken > 0 && gaps == 0) begin
+                    if (cycle - start_cycle[taken - 1] > interval_max) interval_max = cycle - start_cycle[taken - 1];
+                    if (cycle - start_cycle[taken - 1] < interval_min) interval_min = cycle - start_cycle[taken - 1];
+                end
+            end
+            if (load_beat == 2'd3) begin
+                meta_cycle[taken] = cycle;
+                taken = taken + 1;
+            end
         end
     end
 
@@ -146,6 +156,7 @@ module tb_lane_math;
         integer limit;
         cycle = 0;
         sent = 0;
+        taken = 0;
         checked = 0;
         errors = 0;
         latency_max = 0;
@@ -170,7 +181,8 @@ module tb_lane_math;
             $finish;
         end
         repeat (4) @(posedge clk);
-        rst <= 1'b0;
+        @(negedge clk);
+        rst = 1'b0;
         limit = tones * 600 + 1000;
         while (checked < tones && limit > 0) begin
             @(posedge clk);
