@@ -24,3 +24,6 @@ tool-versions:
 	@$(SIM) --version
 	@$(EQUIV) --version
 .PHONY: tool-versions
+
+# Spare cell mapping of an ECO patch (scripts/eco_patch.py --mapper)
+ECO_MAP_RUN = SYNTH_THREADS=1 $(SYNTH) tools/eco_map.tcl
