@@ -62,12 +62,26 @@ $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
-# Placement with scan stitching
-$(STAMPS)/place.sum: $(FLOW_BUILD)/2_floorplan.odb FORCE
+# Global placement with scan stitching
+$(STAMPS)/global_place.sum: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	$(call content_stamp,$(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/chebec_cbf_flow.sdc)
 
+$(FLOW_BUILD)/3_1_global_place.odb: $(STAMPS)/global_place.sum
+	$(PNR_RUN) -log $(FLOW_BUILD)/3_1_global_place.log flow/place.tcl > /dev/null
+
+# Spare cells
+$(STAMPS)/spares.sum: $(FLOW_BUILD)/3_1_global_place.odb FORCE
+	$(call content_stamp,$(FLOW_BUILD)/3_1_global_place.odb flow/setup.tcl flow/spares.tcl)
+
+$(FLOW_BUILD)/3_2_spares.odb: $(STAMPS)/spares.sum
+	$(PNR_RUN) -log $(FLOW_BUILD)/3_2_spares.log flow/spares.tcl > /dev/null
+
+# Repair and legalization
+$(STAMPS)/place.sum: $(FLOW_BUILD)/3_2_spares.odb FORCE
+	$(call content_stamp,$(FLOW_BUILD)/3_2_spares.odb flow/setup.tcl flow/place_repair.tcl constraints/chebec_cbf_flow.sdc)
+
 $(FLOW_BUILD)/3_place.odb: $(STAMPS)/place.sum
-	$(PNR_RUN) -log $(FLOW_BUILD)/3_place.log flow/place.tcl > /dev/null
+	$(PNR_RUN) -log $(FLOW_BUILD)/3_place.log flow/place_repair.tcl > /dev/null
 
 place: $(FLOW_BUILD)/3_place.odb
 

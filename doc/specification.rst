@@ -209,6 +209,81 @@ by location after the first global placement, each at most 1,500 flops long
 gate, the register bank gates included, so every flop shifts. The SRAMs are
 not scanned.
 
+Spare cells
+-----------
+
+The layout carries groups of spare cells, so that a late logic fix can be
+made in the metal layers alone (``make eco``, :doc:`integration`). Each
+group holds what a fix in a lane's control or angle quantizers, the packer,
+the streamer or ingest typically needs. All spares are LVT, the flavour of
+the registers and most of the logic, at the x1 drive. ASAP7 has no 2:1
+multiplexer cell, so a select is an AO22 with one of the group's inverters
+for the select's complement.
+
+.. list-table:: Contents of one spare group
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Typical use in a fix
+   * - ``INVx1``
+     - 4
+     - Polarity, select complement
+   * - ``BUFx2``
+     - 2
+     - Drive of a long patch wire
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - Conditions, gating of a term
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - Saturation and clamp terms
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - Two-term selects
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 2 each
+     - Rounding, sign and compare bits
+   * - ``AO22x1``
+     - 2
+     - 2:1 select
+   * - ``DFFHQNx1``
+     - 2
+     - A new register
+   * - ``TIELOx1``
+     - 2
+     - Ties of the group's inputs
+
+The groups sit on a regular pattern, so that the distance from any register
+to a group is bounded. The logic strip gets two staggered rows of groups at
+14 um and 36 um above the die's south edge, one group every 20 um along each
+row. The pockets beside the small macros, which hold fewer registers, get a
+group every 18 um of height. No register may then lie more than 30 um from
+a group, which ``make check-floorplan`` checks, and the spares must take 1%
+to 2% of the standard-cell area.
+
+Every input of a spare is tied low through one of the group's two tie cells
+and every output is left open. The combinational spares and the ties are
+dont_touch, so repair neither sizes nor removes them, and their tie nets get
+no buffers. The spare flip-flops are sinks of the ``core_clk`` tree outside
+every clock gate, so the tree builder balances them with the registers. They
+have no reset pin, like every register of the design. A spare flip-flop
+that a fix uses gets its synchronous reset and any load enable from spare
+gates in front of its D pin (an AO22 around its own output for an enable).
+
+The spare flip-flops are not on the scan chains. This is an exception to full
+scan, and the floorplan check counts them apart from the scan flops. An
+unused spare holds a tied input and drives nothing, so it has nothing to
+test. A spare that a fix uses stays off the chains until the next full
+layout puts its register on one, and the fix's record says so. The spares
+are not in the RTL, so the equivalence proof and the testbench coverage
+count only the design's logic, and a spare's open output is never compared.
+
+The spares are inserted as a flow stage of their own after global
+placement (``flow/spares.tcl``), so that legalization, the clock tree,
+repair and every sign-off figure include them.
+
 Timing budget
 -------------
 

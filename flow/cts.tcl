@@ -51,9 +51,20 @@ foreach inst [$block getInsts] {
 # buffers serve the leaves behind the register bank gates: with BUFx12 alone
 # the tree came 47 to 52 ps later, with more hold buffers behind it.
 set_wire_rc -clock -layer M5
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_dffhqnx1_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 30 -max_slew 50
+
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # Hang the SRAM clock pins on the register tree
 # A macro clock pin sits at the far end of an 84 um macro edge and loads

@@ -351,6 +351,7 @@ proc restitch_by_clock_leaf {chain_count} {
     set dead {}
     foreach inst [$block getInsts] {
       if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
+      if {[$inst isDoNotTouch]} continue
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]

@@ -317,6 +317,28 @@ proc scan_reaches_port {net} {
   return ""
 }
 
+# Find reset flops behind hold buffers
+# Hold repair may put a delay cell between the reset gate and the D pin of a
+# chain's last flop, which leaves its reset as it was.
+proc reset_flop_behind_buffers {inst tree} {
+  if {[dict exists $tree "inst:[$inst getName]"]} { return 0 }
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq "NULL"} { return 0 }
+  foreach input [$driver getITerms] {
+    if {[$input isInputSignal] && [dict exists $tree [scan_source [$input getNet]]]} { return 1 }
+  }
+  return 0
+}
+
 set tree [scan_reset_tree u_reset*]
 set on_chain [dict create]
 set chains_ok 1
@@ -344,19 +366,82 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$last findITerm QN] getNet]
   }
   set end_port [scan_reaches_port $net]
-  set reset_end [expr {$last ne "" && [scan_is_reset_flop $last $tree]}]
-  puts [format "  chain %2d: %4d flops, ends on %s at %s" $chain $length [expr {$last eq "" ? "-" : [$last getName]}] $end_port]
+  set reset_end [expr {$last ne "" && [reset_flop_behind_buffers $last $tree]}]
+  puts [format "  chain %2d: %4d flops, ends on %s at %s%s" $chain $length [expr {$last eq "" ? "-" : [$last getName]}] $end_port \
+    [expr {$reset_end ? "" : ", not a reset flop"}]]
   if {$end_port ne "scan_out\[$chain\]" || $length == 0 || $length > 1500 || !$reset_end} { set chains_ok 0 }
 }
+# Count the flops
+# Spare flops hold a tied input and drive nothing, so they stay off the
+# chains (doc/specification.rst, spare cells).
 set flops 0
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-  if {[string match SDFH* [$master getName]]} { incr flops } else { incr plain }
+  if {[string match SDFH* [$master getName]]} {
+    incr flops
+  } elseif {[string match spare_g* [$inst getName]] && [string match DFFHQN* [$master getName]]} {
+    incr spare_flops
+  } else {
+    incr plain
+  }
 }
-check [expr {$plain == 0}] "every flop is a scan flop ($plain plain flops)"
+check [expr {$plain == 0}] "every flop is a scan flop ($plain plain flops, $spare_flops spare flops off the chains)"
 check [expr {$chains_ok && [dict size $on_chain] == $flops}] "16 chains of at most 1,500 flops from scan_in to scan_out, each ending on a reset flop, hold all [dict size $on_chain] of $flops scan flops"
+
+# Check the spare groups
+# Every register must have a spare group within 30 um, and the spares must
+# come to 1 to 2% of the standard-cell area.
+set groups [dict create]
+set spare_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![regexp {^spare_g(\d+)_} [$inst getName] -> group]} continue
+  set spare_area [expr {$spare_area + $area}]
+  set box [$inst getBBox]
+  dict lappend groups $group [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+set centres {}
+dict for {group points} $groups {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach {x y} $points {
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set count [expr {[llength $points] / 2}]
+  lappend centres [um [expr {$x_sum / $count}]] [um [expr {$y_sum / $count}]]
+}
+set farthest 0.0
+set farthest_name "-"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+  if {[string match spare_g* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set nearest 1e9
+  foreach {group_x group_y} $centres {
+    set distance [expr {hypot($x - $group_x, $y - $group_y)}]
+    if {$distance < $nearest} { set nearest $distance }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name [$inst getName]
+  }
+}
+set spare_share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+check [expr {[dict size $groups] > 0 && $farthest <= 30.0}] \
+  [format "every register lies within 30 um of one of %d spare groups (farthest %.1f um, %s)" [dict size $groups] $farthest $farthest_name]
+check [expr {$spare_share >= 1.0 && $spare_share <= 2.0}] \
+  [format "spares take %.1f um2, %.2f%% of the standard-cell area (1 to 2%%)" $spare_area $spare_share]
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed"
