@@ -26,4 +26,4 @@ tool-versions:
 .PHONY: tool-versions
 
 # Spare cell mapping of an ECO patch (scripts/eco_patch.py --mapper)
-ECO_MAP_RUN = SYNTH_THREADS=1 $(SYNTH) tools/eco_map.tcl
+ECO_MAP_RUN = env SYNTH_THREADS=1 $(SYNTH) tools/eco_map.tcl
