@@ -179,6 +179,7 @@ clean-flow:
 include scripts/checks.mk
 VIEWS_DB := $(FLOW_BUILD)/5_route.odb
 include scripts/views.mk
+include scripts/eco.mk
 
 .PHONY: check-closure test signoff
 

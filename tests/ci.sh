@@ -34,6 +34,9 @@ check unit_math python3 tests/unit/math/run.py
 check unit_angle python3 tests/unit/angle/run_unit.py
 check unit_report python3 tests/unit/report/run.py
 
+# Patch derivation of the metal-only ECO on a small design
+check eco_patch make eco-tests
+
 # Vectors are current with the model
 vectors_current() {
     rm -rf build/ci/cases
