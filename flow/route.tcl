@@ -82,9 +82,12 @@ detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 0
 
 # Repair on extracted wires
 # Routed clock wires differ from the estimate, so hold is mended again on
-# the extraction, and the router patches what it changed.
+# the extraction, and the router patches what it changed. Every net is
+# priced exactly: with the default selection the repair saw 10.4 ps of hold
+# where the exact extraction of the report gave 3.2 ps, on a path in the
+# SNR unit that it did not price.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 read_sdc $::env(FLOW_SDC)
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_timing -hold_margin 5 -extract_args [list -exact -ext_model_file $platform/rcx_patterns.rules]
 
 save_stage 5_route

@@ -153,7 +153,7 @@ foreach {x y} $sites {
       set input 0
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
         if {[$mterm getName] eq "CLK"} {
           $iterm connect $clock_net
         } elseif {[$mterm getIoType] eq "INPUT"} {
@@ -192,6 +192,12 @@ foreach {x y} $sites {
   incr group
 }
 close $spare_list
+
+# Check that every spare flop takes the clock
+foreach inst [$block getInsts] {
+  if {![string match spare_g*_dffhqnx1_* [$inst getName]]} continue
+  if {[[$inst findITerm CLK] getNet] ne $clock_net} { error "spares: [$inst getName] is not on core_clk" }
+}
 puts [format "spares: %d groups, %d cells, %.1f um2" $group $spare_count $spare_area]
 
 # Keep the spares through repair

@@ -319,7 +319,9 @@ proc scan_reaches_port {net} {
 
 # Find reset flops behind hold buffers
 # Hold repair may put a delay cell between the reset gate and the D pin of a
-# chain's last flop, which leaves its reset as it was.
+# chain's last flop, which leaves its reset as it was. Seen to fail: a copy
+# of the clocked database with that flop's D pin moved to another flop's
+# output gave "chain 14 ... not a reset flop".
 proc reset_flop_behind_buffers {inst tree} {
   if {[dict exists $tree "inst:[$inst getName]"]} { return 0 }
   set net [[$inst findITerm D] getNet]
@@ -377,6 +379,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set flops 0
 set plain 0
 set spare_flops 0
+set unclocked_spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
@@ -384,11 +387,13 @@ foreach inst [$block getInsts] {
     incr flops
   } elseif {[string match spare_g* [$inst getName]] && [string match DFFHQN* [$master getName]]} {
     incr spare_flops
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} { incr unclocked_spares }
   } else {
     incr plain
   }
 }
 check [expr {$plain == 0}] "every flop is a scan flop ($plain plain flops, $spare_flops spare flops off the chains)"
+check [expr {$unclocked_spares == 0}] "every spare flop takes the clock ($unclocked_spares of $spare_flops without one)"
 check [expr {$chains_ok && [dict size $on_chain] == $flops}] "16 chains of at most 1,500 flops from scan_in to scan_out, each ending on a reset flop, hold all [dict size $on_chain] of $flops scan flops"
 
 # Check the spare groups
