@@ -185,6 +185,13 @@ names) and stops if that run is missing or judged another DEF.
      - Constraints per mode and corner that load on their own, with the
        port budgets as plain delays
 
+The abstract and both timing models of the release are also committed in
+``views/`` (``chebec_cbf.lef``, ``chebec_cbf_ss.lib``, ``chebec_cbf_ff.lib``),
+each with a first line that names its generator. Sign-off rebuilds the
+abstract and compares it with the committed copy, and ``make views``
+compares all three. The netlist is not committed, because of its size
+(13 MB). Take it, with the SPEF and the constraints, from ``make views``.
+
 Each view is read again in a fresh session: the GDS in KLayout, the LEF in
 openroad against the layout, and the netlist with the Liberty, SPEF and each
 view's constraints in sta. The netlist with the view constraints must give
@@ -194,6 +201,20 @@ sta passes no clock edge through a clock gate whose test enable is held at
 six). The check therefore cuts each gate's test enable from ``scan_en`` in
 its shift-mode session, and your own shift-mode timing of the netlist needs
 the same treatment or a timer that passes the clock through an open gate.
+
+Spare cells and ECOs
+--------------------
+
+The block carries 50 groups of spare cells (1,400 gates and 100 flip-flops,
+LVT, about 1% of its standard-cell area), laid out as the specification
+says. A late logic fix can therefore be made in the metal layers alone.
+``make eco ECO=eco/NAME`` applies the RTL patch in ``eco/NAME/``, derives the
+gate-level patch, rewires the nearest free spares on the routed database and
+routes only the touched nets. It changes no cell, place, pin or supply
+shape, which the fix's own sign-off configuration checks with a ``[frozen]``
+table. ``eco/drill/`` holds a drill of that path and ``runs/eco_drill.rst``
+its record. The spare flip-flops are not on the scan chains, so a register
+that a fix puts on a spare is not scanned until the next full layout.
 
 Estimates
 ---------

@@ -95,6 +95,7 @@ FIXED_ORDER = ["ingest", "channel buffer", "packer", "SNR", "streamer", "reset t
 GLUE = "top-level glue"
 CLOCK = "clock tree"
 UNASSIGNED = "unassigned"
+SPARES = "spare cells"
 SRAM_PINS = {"addr_in": "address", "wd_in": "write data", "we_in": "write enable",
              "ce_in": "chip enable", "w_mask_in": "write mask", "clk": "clock", "rd_out": "read data"}
 CLASS_ORDER = ["scan enable", "clock-gate enable", "reset", "scan hop", "macro input", "macro output",
@@ -588,8 +589,8 @@ def unit_order(units):
                    key=lambda unit: (int(unit.split()[1]), unit))
     named = [unit for unit in FIXED_ORDER if unit in units]
     others = sorted(unit for unit in units if unit not in lanes and unit not in named
-                    and unit not in (GLUE, CLOCK, UNASSIGNED))
-    tail = [unit for unit in (GLUE, CLOCK, UNASSIGNED) if unit in units]
+                    and unit not in (GLUE, CLOCK, SPARES, UNASSIGNED))
+    tail = [unit for unit in (GLUE, CLOCK, SPARES, UNASSIGNED) if unit in units]
     return lanes + named + others + tail
 
 
@@ -600,7 +601,9 @@ def assign_units(design):
         kind = design.kinds[node]
         if kind == "physical":
             continue
-        if node in design.clock:
+        if design.names[node].startswith("spare_g"):
+            label[node] = SPARES
+        elif node in design.clock:
             label[node] = CLOCK
         elif "." in design.names[node]:
             label[node] = unit_of_name(design.names[node])
