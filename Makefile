@@ -196,7 +196,7 @@ test:
 # within the machine's memory. SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-signoff: final checks check-closure
+signoff: final checks check-closure $(VIEWS)/chebec_cbf.lef
 	signoff run signoff/chebec_cbf.toml --out $(BUILD)/signoff/chebec_cbf -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Picture of the routed layout for the README

@@ -31,3 +31,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and chained after global placement"
+
+# The abstract rests on the layout alone, so sign-off compares the committed
+# copy with the one just built. The timing models rest on sign-off's own
+# parasitics and are compared by make views.
+[[rebuilt]]
+committed = "views/chebec_cbf.lef"
+built = "build/views/chebec_cbf.lef"
