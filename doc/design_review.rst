@@ -249,3 +249,39 @@ of release 1.1.
        are in ``runs/area_power.rst``. Moving the unit gates and rebuilding
        the trunk were not tried.
      - ``make clock-tree``; sign-off clocks and power
+   * - P3
+     - The release records did not name the worst paths, so the margin that
+       a change spends could not be traced to a path.
+     - minor
+     - :doc:`release` gives the worst setup path at SS and the worst hold
+       path at FF of each release's sign-off run, with start, end, logic
+       levels, slack and the cells that dominate.
+     - sign-off slack (``timing/func/SS`` and ``FF`` of the release run)
+   * - P4
+     - The math unit testbench reported a latency from beat 0 to
+       ``v_valid`` of 226 cycles under one simulator and 225 under the
+       other. It drove its beats with nonblocking assignments from an
+       initial block at the rising edge, which one simulator runs as
+       blocking, and it took the start from the drive and the end from the
+       edge that took the result.
+     - minor (testbench)
+     - The bench drives on the falling edge and takes both ends at the
+       rising edges where the stage takes beat 0 and hands the result over.
+       Both simulators give 225 to 229 cycles on the directed, random and
+       special cases. The RTL of the stage has no race (every clocked block
+       uses nonblocking assignments on one edge).
+     - ``tests/unit/math/run.py``
+   * - P5
+     - :doc:`math_stage` gave step 213 as the last read of ``tone``, and the
+       RTL reads it last at step 212.
+     - minor (document)
+     - The document gives step 212 and the release at step 213. Inverting
+       the tone register from step 212 on failed 6 of 40 directed tones,
+       from step 213 on none.
+     - the math unit test with a corrupted tone register
+   * - P6
+     - Release 1.2 had no spare cells, so any late fix needed a new layout.
+     - moderate
+     - Release 1.3 carries 50 spare groups and a metal-only ECO stage,
+       proven by a drill (``runs/eco_drill.rst``).
+     - ``make check-floorplan``; ``make eco``; the drill's sign-off

@@ -228,13 +228,13 @@ for the select's complement.
      - Count
      - Typical use in a fix
    * - ``INVx1``
-     - 4
+     - 6
      - Polarity, select complement
    * - ``BUFx2``
      - 2
      - Drive of a long patch wire
    * - ``NAND2x1``, ``NOR2x1``
-     - 3 each
+     - 4 each
      - Conditions, gating of a term
    * - ``AOI21x1``, ``OAI21x1``
      - 2 each
@@ -256,12 +256,29 @@ for the select's complement.
      - Ties of the group's inputs
 
 The groups sit on a regular pattern, so that the distance from any register
-to a group is bounded. The logic strip gets two staggered rows of groups at
-14 um and 36 um above the die's south edge, one group every 20 um along each
-row. The pockets beside the small macros, which hold fewer registers, get a
-group every 18 um of height. No register may then lie more than 30 um from
-a group, which ``make check-floorplan`` checks, and the spares must take 1%
-to 2% of the standard-cell area.
+to a group is bounded. In the logic strip a group stands midway between
+every two neighbouring M9 strap pairs (about 22 um apart), at 14 um and
+36 um above the die's south edge. Midway, a group stays clear of the via
+stacks under the pairs, which already take horizontal routing tracks. The
+pockets beside the small macros, which hold fewer registers, get one group
+at 58 um and one at 76 um. No register may lie more than 30 um from a group,
+which ``make check-floorplan`` checks, and the spares must take 1% to 2% of
+the standard-cell area.
+
+.. list-table:: Spare cells of release 1.3 (``make check-floorplan``, 05:46 build)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Groups (44 in the strip, 6 in the pockets)
+     - 50
+   * - Gates, flip-flops, tie cells
+     - 1,400, 100, 100
+   * - Area of gates and flip-flops
+     - 170.6 um2, 1.04% of the standard-cell area
+   * - Farthest register from a group
+     - 24.2 um
 
 Every input of a spare is tied low through one of the group's two tie cells
 and every output is left open. The combinational spares and the ties are

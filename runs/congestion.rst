@@ -165,3 +165,58 @@ each with capacity 19 to 23 and usage one over. Detailed routing ended with
 no marker. ``route-overflow`` in ``signoff/pending`` now lists 6. A tree of
 BUFx4 to BUFx12 on the netlist without HB delay cells left 26 edges, and a
 clock slew aim of 65 ps left 12; neither was taken.
+
+Spare cells
+-----------
+
+Release 1.3 adds 50 spare groups (about 1,500 cells, 1% of the standard-cell
+area) to the strip. The placement of the groups was tried in five builds on the
+same netlist and floorplan, each built to global routing with the release's
+route stage. All edges counted below are single tracks over the reserve with
+free tracks in the layer, and they stand beside the M9 strap pairs at
+x = 86, 108, 129, 152 and 217 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Build (21 December)
+     - First route
+     - Last route
+     - Flow setup at SS
+   * - 04:55, groups legalized with the rest after the timed placement,
+       every 20 um, staggered
+     - n/a
+     - 8 edges
+     - +16.0 ps (clock tree)
+   * - 05:04, the same, each group moved 2 um past any strap pair
+     - n/a
+     - 20 edges
+     - n/a
+   * - 05:13, groups fixed before the timed placement, moved 2 um past any
+       strap pair
+     - n/a
+     - 17 edges
+     - +16.6 ps (clock tree)
+   * - 05:20, groups fixed midway between strap pairs
+     - 1 edge
+     - 7 edges
+     - +17.1 ps
+   * - 05:46, the same with the spare flops clocked (the release)
+     - 9 edges
+     - 12 edges
+     - +16.1 ps
+
+The second and third builds put the groups right beside the pairs, where the rails'
+via stacks already take horizontal tracks, and the edges gathered next to
+the groups there. Midway between the pairs the groups themselves were
+never beside an edge. The 05:20 build had unclocked spare flops, a fault of
+the stage that the drill found, and once the 100 flops joined the tree the
+placement and repair moved enough to give 12 edges. The growth from the
+first to the last route comes from the hold repair on the global routes,
+which added about 700 buffers against about 300 in release 1.2. A trial
+that held 1.5 um either side of each pair to 40% density (in place of
+0.6 um) left 8 edges, but its scan stitching ended a chain on the
+``ch_ready`` register, which the floorplan check refused, so it was not
+taken. Detailed routing of the release build ended with no marker.
+``route-overflow`` in ``signoff/pending`` lists 12.
