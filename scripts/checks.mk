@@ -11,7 +11,7 @@ CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/chebec_cbf.v
 CHECK_ROUTED_NETLIST := $(CHECKS)/routed/chebec_cbf.v
 EQUIV_NETLIST ?= $(CHECK_ROUTED_NETLIST)
 
-.PHONY: checks scan-sim reset-sim slvt loop-slack clock-tree equiv measure
+.PHONY: checks scan-sim reset-sim slvt loop-slack clock-tree equiv measure measure-compare
 
 checks: scan-sim reset-sim slvt loop-slack clock-tree equiv
 
@@ -80,3 +80,13 @@ measure:
 	  || { rm -f $(MEASURE_REPORT).rst.new; echo "measure: failed"; exit 1; }
 	@mv $(MEASURE_REPORT).rst.new $(MEASURE_REPORT).rst
 	@echo "measure: wrote $(MEASURE_REPORT).rst and $(MEASURE_REPORT).csv"
+
+# Area and power against an earlier layout's table of make measure
+# Seen to fail: a table cut after its third line gave "has no total
+# 'standard cells (cells of logic)'" and exit 1.
+MEASURE_LABELS ?= before after
+measure-compare: measure
+	@[ -n "$(MEASURE_BEFORE)" ] || { echo "measure-compare: give MEASURE_BEFORE, the csv of an earlier make measure"; exit 1; }
+	python3 scripts/measure_compare.py --before $(MEASURE_BEFORE) --after $(MEASURE_REPORT).csv --labels $(MEASURE_LABELS) \
+	  > $(MEASURE_REPORT)_compare.rst
+	@echo "measure-compare: wrote $(MEASURE_REPORT)_compare.rst"
