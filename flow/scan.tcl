@@ -140,6 +140,27 @@ proc scan_is_reset_flop {inst tree} {
   return 0
 }
 
+# Tell whether a flop drives a port through its port buffer
+# A chain must not end on such a flop, because the chain trace would reach
+# the functional port before scan_out.
+proc scan_drives_port {inst} {
+  set queue [list [[$inst findITerm QN] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} continue
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return 0
+}
+
 # Put a buffer behind a net and return the net that it drives
 proc scan_port_buffer {net name {driven ""}} {
   set block [ord::get_db_block]
@@ -167,7 +188,7 @@ proc stitch_scan_chains {chain_count max_length reset_pattern} {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     lappend flops [list $x $y $inst]
-    if {[scan_is_reset_flop $inst $tree]} { lappend resets [list $x $inst] }
+    if {[scan_is_reset_flop $inst $tree] && ![scan_drives_port $inst]} { lappend resets [list $x $inst] }
   }
   set total [llength $flops]
   puts "scan: $total flops, [llength $resets] of them reset"
