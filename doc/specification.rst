@@ -265,7 +265,7 @@ at 58 um and one at 76 um. No register may lie more than 30 um from a group,
 which ``make check-floorplan`` checks, and the spares must take 1% to 2% of
 the standard-cell area.
 
-.. list-table:: Spare cells of release 1.3 (``make check-floorplan``, 05:46 build)
+.. list-table:: Spare cells of release 1.3 (``make check-floorplan`` on the clock tree database, 05:46 build)
    :header-rows: 1
    :widths: 60 40
 

@@ -275,10 +275,11 @@ source $::env(FLOW_DIR)/pdn.tcl
 # Every rail under an M9 strap climbs to it through a via stack, which takes
 # horizontal M4 and M6 tracks once a row along the whole strip. Global
 # routes overflowed by one or two tracks only at those columns, so the strip
-# under each pair and 1.5 um either side takes fewer cells. With the spare
-# groups the edges left stood in the gcells just beside the pairs, and
-# 0.6 um either side left 12 of them against 2 at 1.5 um.
-set strap_reach 1.5
+# under each pair and 0.6 um either side takes fewer cells. With the spare
+# groups, 1.5 um either side left 2 congested edges against 12, but the
+# registers were clocked 40 to 48 ps later and hold repair took 1,540 more
+# buffers.
+set strap_reach 0.6
 set strap_density 40.0
 set strap_edges {}
 foreach net_name {VDD VSS} {

@@ -202,7 +202,7 @@ x = 86, 108, 129, 152 and 217 um.
      - 1 edge
      - 7 edges
      - +17.1 ps
-   * - 05:46, the same with the spare flops clocked
+   * - 05:46, the same with the spare flops clocked (the release)
      - 9 edges
      - 12 edges
      - +16.1 ps
@@ -212,7 +212,7 @@ x = 86, 108, 129, 152 and 217 um.
      - 8 edges
      - n/a
    * - 06:17, the same with no chain ending on a register that drives a
-       port (the release)
+       port
      - 2 edges
      - 2 edges
      - +11.8 ps
@@ -226,13 +226,38 @@ tree the placement and repair moved enough to give 12 edges, every one in
 the gcells just beside a pair. The hold repair on the global routes of that
 build added about 700 buffers, against about 300 in release 1.2.
 
-The density limit under each pair was therefore widened from 0.6 um to
-1.5 um either side, which covers those gcells. The 05:50 build left 8 edges,
-but its scan stitching ended a chain on the ``ch_ready`` register, whose
-output also reaches its port, and the floorplan check refused it. The
-stitcher now takes no chain end that drives a port, and the 06:17 build left
-2 edges with detailed routing free of markers. It is the release layout.
-It has 4.3 ps less flow setup slack than the 05:46 build (sign-off +17.7 ps
-against +23.8 ps at SS, from ``signoff run --only slack`` on each), which is
-within the 5 ps that the release allows against release 1.2.
-``route-overflow`` in ``signoff/pending`` lists 2.
+The density limit under each pair was then widened from 0.6 um to 1.5 um
+either side, which covers those gcells. The 05:50 build left 8 edges, but
+its scan stitching ended a chain on the ``ch_ready`` register, whose output
+also reaches its port, and the floorplan check refused it. The stitcher now
+takes no chain end that drives a port, and the 06:17 build left 2 edges.
+That layout gave away more than it gained, so it was not taken:
+
+.. list-table:: Strap density limit, 0.6 um against 1.5 um either side
+   :header-rows: 1
+
+   * - Figure
+     - 0.6 um (05:46, release)
+     - 1.5 um (06:17)
+   * - Global-route overflow
+     - 12 edges
+     - 2 edges
+   * - Setup slack at SS, sign-off slack check
+     - +23.8 ps
+     - +17.7 ps
+   * - Register clock arrival at SS (``make clock-tree``)
+     - 452.6 to 528.4 ps
+     - 500.9 to 568.2 ps
+   * - Hold buffers
+     - 4,648
+     - 6,186
+   * - Loop slack, worst of the four loops
+     - +20.8 ps
+     - +13.7 ps
+
+The tree builder chose smaller buffers near the root of the wider-limit
+layout (a BUFx4 and a BUFx8 where the release has a BUFx6f and a BUFx12),
+and every register came 40 to 48 ps later. Detailed routing of both ended
+with no marker. ``route-overflow`` in ``signoff/pending`` lists 12, and the
+release keeps 0.6 um. The stitcher's fix stays, because it refuses nothing
+that the release chose.
