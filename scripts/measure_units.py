@@ -992,7 +992,7 @@ def measure(args):
     out.append("")
 
     # Classes of the added buffers
-    buffer_keys = sorted(key for key in added if not key.startswith(("clkbuf", "remap", "named")))
+    buffer_keys = sorted(key for key in added if not key.startswith(("clkbuf", "remap", "named", "spare_g")))
     traced = []
     not_buffers = []
     for key in buffer_keys:
