@@ -236,6 +236,51 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - 0
      - 99,899
      - :doc:`signoff_clock_gating`
+   * - 04:44 to 05:46 (21 December), spare group placements
+     - GDS
+     - +16.1
+     - 0
+     - +5.0
+     - 12
+     - 0
+     - 101,318
+     - :doc:`congestion`, :doc:`spare_cells`
+   * - 05:50 to 06:17, strap density limit of 1.5 um
+     - GDS
+     - +11.8
+     - 0
+     - +9.5
+     - 2
+     - 0
+     - 102,939
+     - :doc:`congestion`
+   * - 06:58, record of the spare layout (60d19c0)
+     - sign-off, six checks
+     - +16.1
+     - 0
+     - +5.0
+     - 12
+     - 0
+     - 101,318
+     - :doc:`spare_cells`
+   * - 06:58, ECO drill on the spare layout
+     - ECO routed, variant sign-off
+     - +16.1
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 101,318
+     - :doc:`eco_drill`
+   * - 08:18, clean checkout of 53db6fa, release bars
+     - GDS, whole sign-off
+     - +16.1
+     - 0
+     - +5.0
+     - 12
+     - 0
+     - 101,318
+     - ``doc/release.rst``
 
 The lane count comes from :doc:`trial_synthesis`.
 
@@ -246,4 +291,5 @@ edges. The flow now stops
 on any overflow beyond the figure listed in ``signoff/pending``. The whole
 sign-off of the strap-column flow is in :doc:`signoff_strap_density`, and
 that of release 1.2, with the register bank gates of :doc:`area_power`, in
-:doc:`signoff_clock_gating`.
+:doc:`signoff_clock_gating`. The spare cells of release 1.3 are in :doc:`spare_cells`, and
+the drill of the metal-only ECO path in :doc:`eco_drill`.
