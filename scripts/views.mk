@@ -150,8 +150,10 @@ $(VIEWS_WORK)/port_table.log: $(VIEWS_TIMING_LOGS) $(VIEWS_WORK)/signoff.sum scr
 # Compare the committed hand-off views with the ones just built
 # The abstract depends on the layout alone and sign-off compares it too.
 # The timing models rest on sign-off's parasitics, so they are compared here.
+# Seen to fail: a committed FF model with one comment line added gave "FAIL
+# chebec_cbf_ff.lib differs from views/chebec_cbf_ff.lib".
 VIEWS_COMMITTED := views
-$(VIEWS_WORK)/committed.log: $(VIEWS)/chebec_cbf.lef $(VIEWS)/chebec_cbf_ss.lib $(VIEWS)/chebec_cbf_ff.lib
+$(VIEWS_WORK)/committed.log: $(VIEWS)/chebec_cbf.lef $(VIEWS)/chebec_cbf_ss.lib $(VIEWS)/chebec_cbf_ff.lib FORCE
 	@echo "views: comparing the committed views"
 	@for view in chebec_cbf.lef chebec_cbf_ss.lib chebec_cbf_ff.lib; do \
 	  if cmp -s $(VIEWS_COMMITTED)/$$view $(VIEWS)/$$view; then echo "PASS $$view equals $(VIEWS_COMMITTED)/$$view"; \
