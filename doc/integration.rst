@@ -115,12 +115,12 @@ block adds no combinational path between its neighbours.
 
 The timing models are written without a driving cell, so they can read a
 port a little better than sign-off reads it with the specified BUFx4 driver.
-On the views of the release 1.2 layout the fast models read hold up to
-1.5 ps better (``ch_ready`` and ``rpt_*`` outputs 1.5, ``scan_out`` 1.2,
-``ch_*`` inputs 0.4 ps, where sign-off reads 16.3 ps on ``ch_*``), and the
-slow models read setup up to 1.3 ps better (``rpt_ready``). Drive the inputs
-with a BUFx4 or weaker, and keep 2 ps of your own hold margin and 2 ps of
-setup margin on the ports. The table of every port group is in
+On the views of the release 1.3 layout the fast models read hold up to
+3.0 ps better (``rpt_*`` outputs 3.0, ``scan_out`` 2.9, ``ch_ready`` 2.8,
+reset and scan inputs 0.4 ps, and ``ch_*`` inputs 1.3 ps worse, where
+sign-off reads 18.2 ps on ``ch_*``), and the slow models read setup up to
+3.5 ps better (``rpt_ready``). Drive the inputs with a BUFx4 or weaker, and
+keep 4 ps of your own hold margin and 4 ps of setup margin on the ports. The table of every port group is in
 :doc:`release`.
 
 Reset
@@ -139,8 +139,8 @@ The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``, of
 1,402 to 1,404 flip-flops (22,446 in all, at most 1,500 a chain), each ending
 on a flip-flop with a reset. The chains invert, because the scan flip-flops
 have only an inverted output. ``scan_en`` is the shift enable and the test
-enable of every clock gate. Hold it at 0 in functional mode. The SRAMs are
-not scanned.
+enable of every clock gate. Hold it at 0 in functional mode. The SRAMs and
+the 100 spare flip-flops are not scanned.
 
 Power
 -----
@@ -150,9 +150,9 @@ at sign-off is given in :doc:`release` per rail, with every macro at its
 full-rate power (3.0 mW for a 256x256, 1.8 mW for a 256x128 and 0.6 mW for a
 256x32) and the supply ideal at every strap. The chip's own grid drop adds
 to the block's, so budget the chip's grid for 3% less the block's figure.
-On the workload at TT the block draws 120.4 mW in release 1.2, of which
-90.9 mW is the macros' estimate and 29.4 mW the standard cells (sign-off
-power of the 23:44 run).
+On the workload at TT the block draws 120.2 mW in release 1.3, of which
+90.9 mW is the macros' estimate and 29.2 mW the standard cells (sign-off
+power of the 06:58 record run).
 
 Views
 -----
