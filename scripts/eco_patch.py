@@ -1314,7 +1314,13 @@ def run(args):
             handle.write(f"disconnect\t{inst}\t{pin}\n")
         for inst, pin, name in connects:
             handle.write(f"connect\t{inst}\t{pin}\t{name}\n")
-    say(f"wrote {edits_path}: {len(new_nets)} new nets, {len(disconnects)} disconnects, {len(connects)} connects")
+        # Name each spare flop as the register it now holds, so that the
+        # equivalence proof pairs it with the register of the new netlist
+        for flop in added:
+            spare = assignment[flop][0]
+            handle.write(f"rename\t{base.inst_written.get(spare, spare)}\t{new.inst_written.get(flop, flop)}\n")
+    say(f"wrote {edits_path}: {len(new_nets)} new nets, {len(disconnects)} disconnects, {len(connects)} connects, "
+        f"{len(added)} renamed spare flops")
 
     map_path = os.path.join(args.out, "map.tsv")
     with open(map_path, "w") as handle:

@@ -79,8 +79,11 @@ def main():
     else:
         edits = [line.rstrip("\n").split("\t") for line in open(os.path.join(out, "edits.tsv"))]
         kinds = [e[0] for e in edits]
-        if kinds != sorted(kinds, key=["new_net", "disconnect", "connect"].index):
-            reasons.append("edit kinds out of order")
+        order = ["new_net", "disconnect", "connect", "rename"]
+        if any(kind not in order for kind in kinds) or kinds != sorted(kinds, key=order.index):
+            reasons.append("edit kinds unknown or out of order")
+        if ["rename", "spare_0_8", "\\u_core.toggle$_DFF_P_"] not in edits:
+            reasons.append("the spare flop is not renamed as the new register")
         connected = {(e[1], e[2]) for e in edits if e[0] == "connect"}
         for pin in (("\\u_core.r1$_DFF_P_", "D"), ("\\u_core.r2$_DFFE_PP_", "D"), ("spare_0_8", "D"),
                     ("spare_0_8", "QN")):
