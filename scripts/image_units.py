@@ -26,6 +26,7 @@ COLOURS = {
     "report path": "#7f0000",
     "clock tree": "#000000",
     "hold and repair buffers": "#a6a6a6",
+    "spare cells": "#00a087",
     "other": "#dcdcdc",
 }
 MACRO_KINDS = [
@@ -207,6 +208,8 @@ def main():
     for name in cells:
         if name.startswith("clkbuf_"):
             unit = "clock tree"
+        elif name.startswith("spare_g"):
+            unit = "spare cells"
         elif REPAIR.match(name):
             unit = "hold and repair buffers"
         else:
