@@ -210,9 +210,12 @@ LVT, about 1% of its standard-cell area), laid out as the specification
 says. A late logic fix can therefore be made in the metal layers alone.
 ``make eco ECO=eco/NAME`` applies the RTL patch in ``eco/NAME/``, derives the
 gate-level patch, rewires the nearest free spares on the routed database and
-routes only the touched nets. It changes no cell, place, pin or supply
-shape, which the fix's own sign-off configuration checks with a ``[frozen]``
-table. ``eco/drill/`` holds a drill of that path and ``runs/eco_drill.rst``
+routes only the touched nets. It changes no cell, cell name, place, pin or
+supply shape, which the fix's own sign-off configuration checks with a
+``[frozen]`` table and goals on the cell counts. A spare flip-flop that a
+fix uses keeps its spare name; the stage writes the fix's netlist with that
+register named as the spare (``build/eco/NAME/patch/reference.v``), and the
+fix's sign-off proves the layout equal to it. ``eco/drill/`` holds a drill of that path and ``runs/eco_drill.rst``
 its record. The spare flip-flops are not on the scan chains, so a register
 that a fix puts on a spare is not scanned until the next full layout.
 

@@ -69,7 +69,6 @@ global_route -start_incremental
 # Each connection first leaves its old net, which for a spare input is the
 # group's tie net. Both the old and the new net lose their wires.
 set touched [dict create]
-set renames {}
 proc touch {net} {
   if {$net ne "NULL"} {
     free $net
@@ -99,9 +98,6 @@ foreach edit $edits {
       if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
       touch $net
       $iterm connect $net
-    }
-    rename {
-      lappend renames $first $second
     }
     default { error "eco: unknown edit '$kind'" }
   }
@@ -138,13 +134,6 @@ if {$eco_cells ne $base_cells} {
   error "eco: the cell list changed ($added cells new, [llength $base_cells] before, [llength $eco_cells] after)"
 }
 puts "eco: [llength $eco_cells] cells, none added, removed, moved or resized"
-
-# Name the used spare flops as their registers
-foreach {spare register} $renames {
-  set inst [find_inst $spare]
-  $inst rename [db_name $register]
-  puts "eco: [$inst getName] is the spare [db_name $spare]"
-}
 
 # Save the database, the netlist and the DEF
 write_db $eco_dir/flow/6_final.odb

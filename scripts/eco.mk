@@ -13,7 +13,7 @@ ECO_LIBS := $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)
   $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 .PHONY: eco eco-report eco-tests
-eco: $(ECO_BUILD)/flow/6_final.gds
+eco: $(ECO_BUILD)/flow/6_final.gds $(ECO_BUILD)/patch/reference.v
 
 # Patched copy of the sources
 $(ECO_BUILD)/stamps/sources.sum: $(RTL) $(wildcard model/*.py) $(wildcard $(ECO)/*.patch) FORCE
@@ -40,7 +40,7 @@ $(ECO_BUILD)/base.v: $(FLOW_BUILD)/5_route.odb flow/eco_base.tcl
 	ECO_BASE=$(FLOW_BUILD)/5_route.odb ECO_NETLIST=$@ $(PNR_RUN) -log $(ECO_BUILD)/base.log flow/eco_base.tcl > /dev/null
 
 # Functional patch mapped onto the spares
-$(ECO_BUILD)/patch/edits.tsv: $(ECO_BUILD)/synth/chebec_cbf.v $(ECO_BUILD)/base.v $(FLOW_BUILD)/6_final.def scripts/eco_patch.py
+$(ECO_BUILD)/patch/edits.tsv $(ECO_BUILD)/patch/reference.v &: $(ECO_BUILD)/synth/chebec_cbf.v $(ECO_BUILD)/base.v $(FLOW_BUILD)/6_final.def scripts/eco_patch.py
 	python3 scripts/eco_patch.py --base $(ECO_BUILD)/base.v --new $(ECO_BUILD)/synth/chebec_cbf.v \
 	  --def $(FLOW_BUILD)/6_final.def --spares $(FLOW_BUILD)/spares.tsv --reach $(ECO_REACH) \
 	  --liberty $(ECO_LIBS) --mapper "$(ECO_MAP_RUN)" --out $(ECO_BUILD)/patch

@@ -848,6 +848,23 @@ def main():
     sys.exit(status)
 
 
+def write_reference(new_path, renames, out_path):
+    # Copy the new netlist with each (register, spare) instance renamed
+    with open(new_path) as handle:
+        text = handle.read()
+    for register, spare in renames:
+        if re.search(r"(?m)^\s*\S+\s+" + re.escape(spare) + r"\s*\(", text):
+            raise EcoError(f"reference: the new netlist already has an instance named {spare}")
+        pattern = re.compile(r"(?m)^(\s*\S+\s+)" + re.escape(register) + r"(\s*\()")
+        found = pattern.findall(text)
+        if len(found) != 1:
+            raise EcoError(f"reference: {len(found)} instances named {register} in {new_path}, expected 1")
+        text = pattern.sub(lambda match: match.group(1) + spare + (" " if spare.startswith("\\") else "")
+                           + match.group(2), text)
+    with open(out_path, "w") as handle:
+        handle.write(text)
+
+
 def run(args):
     os.makedirs(args.out, exist_ok=True)
     words = max(1, args.patterns // 64)
@@ -1314,13 +1331,18 @@ def run(args):
             handle.write(f"disconnect\t{inst}\t{pin}\n")
         for inst, pin, name in connects:
             handle.write(f"connect\t{inst}\t{pin}\t{name}\n")
-        # Name each spare flop as the register it now holds, so that the
-        # equivalence proof pairs it with the register of the new netlist
-        for flop in added:
-            spare = assignment[flop][0]
-            handle.write(f"rename\t{base.inst_written.get(spare, spare)}\t{new.inst_written.get(flop, flop)}\n")
-    say(f"wrote {edits_path}: {len(new_nets)} new nets, {len(disconnects)} disconnects, {len(connects)} connects, "
-        f"{len(added)} renamed spare flops")
+    say(f"wrote {edits_path}: {len(new_nets)} new nets, {len(disconnects)} disconnects, {len(connects)} connects")
+
+    # Reference netlist for the equivalence proof
+    # A used spare flop keeps its name in the layout, so that the layout
+    # keeps every cell as it was. The reference is the new netlist with each
+    # new register named as the spare that holds it, which lets the proof
+    # pair them by name.
+    renames = [(new.inst_written.get(flop, flop), base.inst_written.get(assignment[flop][0], assignment[flop][0]))
+               for flop in added]
+    reference_path = os.path.join(args.out, "reference.v")
+    write_reference(args.new, renames, reference_path)
+    say(f"wrote {reference_path}: the new netlist with {len(renames)} new registers named as their spares")
 
     map_path = os.path.join(args.out, "map.tsv")
     with open(map_path, "w") as handle:

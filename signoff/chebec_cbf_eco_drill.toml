@@ -7,7 +7,7 @@ design = "build/eco/drill/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/drill/synth/chebec_cbf.v"
+synth = "build/eco/drill/patch/reference.v"
 def = "build/eco/drill/flow/6_final.def"
 gds = "build/eco/drill/flow/6_final.gds"
 

@@ -2,7 +2,9 @@
 # ECO patch tests
 
 import argparse
+import importlib.util
 import os
+import re
 import subprocess
 import sys
 import time
@@ -79,11 +81,14 @@ def main():
     else:
         edits = [line.rstrip("\n").split("\t") for line in open(os.path.join(out, "edits.tsv"))]
         kinds = [e[0] for e in edits]
-        order = ["new_net", "disconnect", "connect", "rename"]
+        order = ["new_net", "disconnect", "connect"]
         if any(kind not in order for kind in kinds) or kinds != sorted(kinds, key=order.index):
             reasons.append("edit kinds unknown or out of order")
-        if ["rename", "spare_0_8", "\\u_core.toggle$_DFF_P_"] not in edits:
-            reasons.append("the spare flop is not renamed as the new register")
+        reference = open(os.path.join(out, "reference.v")).read()
+        if not re.search(r"(?m)^\s*DFFHQNx1_ASAP7_75t_L\s+spare_0_8\s*\(", reference):
+            reasons.append("the reference netlist does not name the new register as its spare flop")
+        if "\\u_core.toggle$_DFF_P_ " in reference:
+            reasons.append("the reference netlist keeps the new register's own name")
         connected = {(e[1], e[2]) for e in edits if e[0] == "connect"}
         for pin in (("\\u_core.r1$_DFF_P_", "D"), ("\\u_core.r2$_DFFE_PP_", "D"), ("spare_0_8", "D"),
                     ("spare_0_8", "QN")):
@@ -132,6 +137,20 @@ def main():
     result, out = run("missing_input", "new.v", base="no_such_base.v")
     ok = result.returncode == 1 and "missing input" in result.stderr
     verdict("missing_input", ok, f"exit {result.returncode}, {result.stderr.strip()[-300:]}", started)
+
+    # Refuse a reference rename whose register is not in the netlist
+    started = time.time()
+    spec = importlib.util.spec_from_file_location("eco_patch", SCRIPT)
+    eco_patch = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(eco_patch)
+    try:
+        eco_patch.write_reference(os.path.join(CASE, "new.v"), [("\\u_core.no_such$_DFF_P_", "spare_0_8")],
+                                  os.path.join(args.out, "bad_reference.v"))
+        ok, reason = False, "no error"
+    except eco_patch.EcoError as error:
+        ok, reason = "0 instances named" in str(error), str(error)
+        print(f"    {error}")
+    verdict("reference_missing", ok, reason, started)
 
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
