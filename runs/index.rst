@@ -264,7 +264,7 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - 101,318
      - :doc:`spare_cells`
    * - 06:58, ECO drill on the spare layout
-     - ECO routed, variant sign-off
+     - ECO routed; variant sign-off failed equiv on the used spare flop's name (mended by the rename), and its rerun was cut off with the machine
      - +16.1
      - 0
      - +5.0
@@ -273,6 +273,15 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - 101,318
      - :doc:`eco_drill`
    * - 08:18, clean checkout of 53db6fa, release bars
+     - GDS, sign-off cut off after 28 checks (machine replaced)
+     - +16.1
+     - 0
+     - +5.0
+     - 12
+     - 0
+     - 101,318
+     - not recorded
+   * - 10:19 (new machine), clean checkout of f99c86b, release bars
      - GDS, whole sign-off
      - +16.1
      - 0
@@ -281,6 +290,24 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - 0
      - 101,318
      - ``doc/release.rst``
+   * - 10:33 (new machine), ECO drill on the release layout
+     - ECO routed; variant sign-off passed its 22 checks, but its goals read one cell added and one removed (the rename)
+     - +16.1
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 101,318
+     - :doc:`eco_drill`
+   * - 13:02, ECO drill with the spare names kept
+     - ECO routed, variant sign-off
+     - +16.1
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 101,318
+     - :doc:`eco_drill`
 
 The lane count comes from :doc:`trial_synthesis`.
 
