@@ -94,7 +94,9 @@ Open, each listed in `signoff/pending` with its best figure and cause:
   ([runs/math_reflector.rst](runs/math_reflector.rst)). It awaits the
   specification owner's decision.
 - `route-overflow`: global routing leaves 12 gcell edges one track over the
-  reserve, just beside M9 strap pairs, against 6 in release 1.2. A wider
+  reserve, just beside M9 strap pairs, against 6 in release 1.2 and the
+  aim of 6 or fewer for release 1.3. Three placements of the spare groups
+  gave 8, 17 and 12 edges. A wider
   density limit under the pairs left 2, but clocked every register 40 to
   48 ps later and took 1,540 more hold buffers, so it was not taken.
   Detailed routing ends with no marker
@@ -103,7 +105,9 @@ Open, each listed in `signoff/pending` with its best figure and cause:
 Also open, not a sign-off miss:
 
 - The clock insertion delay at SS (452.6 to 528.4 ps, against 443 to 499 ps
-  in release 1.2 and 398 to 452 ps in release 1.1).
+  in release 1.2 and 398 to 452 ps in release 1.1). With the spares,
+  sign-off's clock skew rose from 51.5 to 77.7 ps and its port skew from
+  22.4 to 30.4 ps, within the 45.0 ps limit.
 - The hold buffers: 4,648 (4,944 in release 1.2), most of them on scan hops
   between flops under different bank gates.
 - The math stage's registers are listed by live range in
