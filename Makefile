@@ -203,6 +203,11 @@ signoff: final checks check-closure $(VIEWS)/chebec_cbf.lef
 doc/images/chebec_cbf_layout.png: $(FLOW_BUILD)/6_final.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.8 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image_final.log 2>&1
 
+# Picture of the clock tree, registers coloured by their arrival at SS
+doc/images/chebec_cbf_clock.png: $(FLOW_BUILD)/6_final.def $(BUILD)/checks/clock_sinks_slow.tsv scripts/image_clock.py
+	$(PYTHON_EXE) scripts/image_clock.py --def $< --sinks $(word 2,$^) --corner slow \
+	  $(foreach lef,$(STREAM_LEFS),--lef $(lef)) --png $@ > $(FLOW_BUILD)/image_clock.log 2>&1 || { tail -5 $(FLOW_BUILD)/image_clock.log; exit 1; }
+
 # Picture of the routed layout coloured by unit
 PYTHON_EXE ?= python3
 doc/images/chebec_cbf_units.png: $(FLOW_BUILD)/6_final.def scripts/image_units.py

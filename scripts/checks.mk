@@ -11,7 +11,7 @@ CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/chebec_cbf.v
 CHECK_ROUTED_NETLIST := $(CHECKS)/routed/chebec_cbf.v
 EQUIV_NETLIST ?= $(CHECK_ROUTED_NETLIST)
 
-.PHONY: checks scan-sim reset-sim slvt loop-slack clock-tree equiv measure measure-compare
+.PHONY: checks scan-sim reset-sim slvt loop-slack clock-tree clock-floor equiv measure measure-buffers measure-compare
 
 checks: scan-sim reset-sim slvt loop-slack clock-tree equiv
 
@@ -54,11 +54,23 @@ clock-tree: $(CHECK_ROUTED_DB) constraints/chebec_cbf_func.sdc
 	@mkdir -p $(CHECKS)
 	@for corner in slow fast; do \
 	  log=$(CHECKS)/clock_tree_$$corner.log; \
-	  CHECK_DB=$< CHECK_SDC=constraints/chebec_cbf_func.sdc CHECK_CORNER=$$corner LANES=$(LANES) \
+	  CHECK_DB=$< CHECK_SDC=constraints/chebec_cbf_func.sdc CHECK_CORNER=$$corner CHECK_SINKS=$(CHECKS)/clock_sinks_$$corner.tsv LANES=$(LANES) \
 	    $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $$log 2>&1; status=$$?; \
 	  grep -E "^(database|corner|tree|extracting|skew|group|unit|port|gate|macro|registers|CLOCK)" $$log; \
 	  [ $$status -eq 0 ] && grep -q "^CLOCK TREE PASS" $$log || { echo "clock-tree: $$corner corner failed (exit $$status), see $$log"; exit 1; }; \
 	done
+
+# Floor of the clock insertion delay at SS, from the kit's tables
+clock-floor: scripts/clock_floor.py constraints/chebec_cbf_func.sdc
+	@mkdir -p $(CHECKS)
+	@$(CHECK_TIMEOUT) python3 scripts/clock_floor.py --def $(FLOW_BUILD)/6_final.def --sinks $(CHECKS)/clock_sinks_slow.tsv \
+	  --sdc constraints/chebec_cbf_func.sdc --cts flow/cts.tcl \
+	  --buffer-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	  --seq-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	  --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --scratch $(CHECKS) --tsv $(CHECKS)/clock_floor.tsv > $(CHECKS)/clock_floor.log; status=$$?; \
+	  cat $(CHECKS)/clock_floor.log; \
+	  [ $$status -eq 0 ] && grep -q "^CLOCK FLOOR PASS" $(CHECKS)/clock_floor.log || { echo "clock-floor: failed (exit $$status), see $(CHECKS)/clock_floor.log"; exit 1; }
 
 # Area and power by unit of the routed layout, from the sign-off's power table
 FLOW_HOME ?= /opt/orfs/flow
@@ -85,6 +97,22 @@ measure:
 # Seen to fail: a table cut after its third line gave "has no total
 # 'standard cells (cells of logic)'" and exit 1.
 MEASURE_LABELS ?= before after
+# Added buffers by path class of a layout run, read without a power table
+MEASURE_BUFFERS_REPORT := $(BUILD)/reports/measure_buffers
+
+measure-buffers:
+	@[ -f $(MEASURE_DEF) ] || { echo "measure-buffers: no routed DEF $(MEASURE_DEF)"; exit 1; }
+	@mkdir -p $(dir $(MEASURE_BUFFERS_REPORT))
+	@rm -f $(MEASURE_BUFFERS_REPORT).rst $(MEASURE_BUFFERS_REPORT).csv
+	$(CHECK_TIMEOUT) python3 scripts/measure_units.py --no-power --def $(MEASURE_DEF) \
+	  $(foreach lef,$(MEASURE_LEFS),--lef $(lef)) --csv $(MEASURE_BUFFERS_REPORT).csv > $(MEASURE_BUFFERS_REPORT).rst.new \
+	  || { rm -f $(MEASURE_BUFFERS_REPORT).rst.new; echo "measure-buffers: failed"; exit 1; }
+	@mv $(MEASURE_BUFFERS_REPORT).rst.new $(MEASURE_BUFFERS_REPORT).rst
+	@awk '/^Added buffers by path class$$/ {found = 1} found {print} found && /^=/ && ++rules == 3 {exit} \
+	  END {if (rules < 3) {print "measure-buffers: no class table in $(MEASURE_BUFFERS_REPORT).rst"; exit 1}}' \
+	  $(MEASURE_BUFFERS_REPORT).rst
+	@echo "measure-buffers: wrote $(MEASURE_BUFFERS_REPORT).rst and $(MEASURE_BUFFERS_REPORT).csv"
+
 measure-compare: measure
 	@[ -n "$(MEASURE_BEFORE)" ] || { echo "measure-compare: give MEASURE_BEFORE, the csv of an earlier make measure"; exit 1; }
 	python3 scripts/measure_compare.py --before $(MEASURE_BEFORE) --after $(MEASURE_REPORT).csv --labels $(MEASURE_LABELS) \

@@ -66,6 +66,7 @@ set registers {}
 set macros {}
 set gates {}
 set bank_gates {}
+set buffers {}
 while {[llength $queue]} {
   lassign [lindex $queue 0] net levels gate
   set queue [lrange $queue 1 end]
@@ -76,6 +77,7 @@ while {[llength $queue]} {
     set master [$inst getMaster]
     set pin_name [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
     set level($pin_name) $levels
+    set box_of($pin_name) [$inst getBBox]
     set gate_of($pin_name) $gate
     if {[$master isBlock]} {
       lappend macros $pin_name
@@ -90,6 +92,7 @@ while {[llength $queue]} {
       lappend queue [list [[$inst findITerm GCLK] getNet] [expr {$levels + 1}] $gate_name]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
       incr tree_cells
+      lappend buffers $pin_name
       lappend queue [list [[$inst findITerm Y] getNet] [expr {$levels + 1}] $gate]
     } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
       lappend registers $pin_name
@@ -175,7 +178,25 @@ foreach check {setup hold} { clock_skew "registers only" $check }
 # Take the derates off for the insertion delay itself
 unset_timing_derate
 set gate_pins [concat [lmap gate $gates { string cat $gate /CLK }] [lmap gate $gates { string cat $gate /GCLK }]]
-set arrival [read_arrivals [concat $registers $macros $gate_pins $bank_gates] arrival_max_rise]
+set arrival [read_arrivals [concat $registers $macros $gate_pins $bank_gates $buffers] arrival_max_rise]
+
+# Write every sink and tree cell with its place and arrival
+if {[info exists ::env(CHECK_SINKS)]} {
+  set sink_file [open $::env(CHECK_SINKS) w]
+  puts $sink_file [join {pin kind x_um y_um arrival_ps level gate} \t]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {kind pins} [list register $registers macro $macros unit_gate [lmap gate $gates { string cat $gate /CLK }] \
+                         bank_gate $bank_gates buffer $buffers] {
+    foreach pin $pins {
+      set box $box_of($pin)
+      puts $sink_file [join [list $pin $kind [format %.2f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] \
+        [format %.2f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] [format %.1f [dict get $arrival $pin]] \
+        $level($pin) [expr {$gate_of($pin) eq "" ? "-" : $gate_of($pin)}]] \t]
+    }
+  }
+  close $sink_file
+  puts "sinks written to $::env(CHECK_SINKS)"
+}
 
 # Print one group
 proc group_line {kind label pins} {

@@ -18,6 +18,13 @@ table of a sign-off run, and prints where the standard-cell area and power go,
 by unit, as reStructuredText on stdout. --csv writes the same figures in long
 form (section, row, column, value). Progress goes to stderr.
 
+--no-power reads no power table, for a layout run that has had no sign-off.
+It prints the sections that need no power with their power columns left out:
+the cells and area by unit, the clock tree by gate, the layout-added cells,
+the added buffers by path class, master and net, the totals that are counts
+or area, and the notes. The sign-off classes are not printed, and --power and
+--limits are refused with it.
+
 Cells:
   placed cells      every component of the DEF
   physical-only     FILLER*, TAPCELL* and DECAP* masters, counted apart
@@ -72,12 +79,16 @@ Fails (exit 1, "measure_units: FAIL: ...") on a missing file, a DEF without
 COMPONENTS or NETS, a count in the DEF that its section does not match, a
 master without a LEF view, a pin that the view lacks, an unparsed line, a
 power table line that is short or not numeric, or an instance that only the
-DEF or only the power table holds.
+DEF or only the power table holds. With --no-power the power table checks
+are not made.
 
 Seen to fail: the release 1.1 power table with the line of
 u_chanbuf.g_bank[0].u_sram.u_macro (line 378666) cut after the cell column
 gave "measure_units: FAIL: instances_cut.tsv line 378666: 2 fields, 6
-expected (cut short?)" and exit 1 after 2.6 s, with no CSV written.
+expected (cut short?)" and exit 1 after 2.6 s, with no CSV written. With
+--no-power, the base13 DEF with its COMPONENTS section cut after line 200000
+gave "measure_units: FAIL: components_cut.def: COMPONENTS declares 432764
+items, 199299 read" and exit 1 after 5.3 s, with no CSV written.
 """
 
 FAMILIES = (("DFF", "register"), ("SDF", "register"), ("DHL", "register"), ("DLL", "register"),
@@ -439,6 +450,18 @@ def read_macro_estimates(path):
     return {name: float(value) for name, value in estimates.items()}
 
 
+def check_power(design, power):
+    missing = [name for name in design.names if name not in power]
+    if missing:
+        fail(f"{len(missing)} DEF instances are not in the power table, first {missing[0]}")
+    extra = sorted(name for name in power if name not in design.index)
+    if extra:
+        fail(f"{len(extra)} power table instances are not in the DEF, first {extra[0]}")
+    for node, name in enumerate(design.names):
+        if power[name][0] != design.masters[node]:
+            fail(f"{name} is {design.masters[node]} in the DEF and {power[name][0]} in the power table")
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -792,11 +815,17 @@ def main():
     parser = argparse.ArgumentParser(description=HELP, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF, repeated")
-    parser.add_argument("--power", required=True, help="per-instance power table of the sign-off")
+    parser.add_argument("--power", help="per-instance power table of the sign-off")
+    parser.add_argument("--no-power", action="store_true",
+                        help="read no power table and print only the figures that need none")
     parser.add_argument("--csv", help="CSV file to write")
     parser.add_argument("--limits", help="limits TOML whose [power.macro_mw] the sign-off adds to macro power")
     parser.add_argument("--top", type=int, default=10, help="nets listed by added buffers (10)")
     args = parser.parse_args()
+    if args.no_power and (args.power or args.limits):
+        parser.error("--power and --limits do not go with --no-power")
+    if not args.no_power and not args.power:
+        parser.error("the following arguments are required: --power")
     started = time.monotonic()
 
     try:
@@ -819,29 +848,26 @@ def main():
 
 
 def measure(args):
-    for path in [args.def_file, args.power] + args.lef:
+    with_power = not args.no_power
+    for path in [args.def_file] + ([args.power] if with_power else []) + args.lef:
         if not os.path.isfile(path):
             fail(f"no file {path}")
 
     # Read the inputs
     views = read_lefs(args.lef)
     say(f"read {len(views)} LEF views from {len(args.lef)} files")
-    power = read_power(args.power)
-    say(f"read {len(power)} instances from {args.power}")
+    if with_power:
+        power = read_power(args.power)
+        say(f"read {len(power)} instances from {args.power}")
+    else:
+        say("power table not read (--no-power)")
     components, ports, nets = read_def(args.def_file)
     say(f"read {len(components)} components, {len(ports)} pins and {len(nets)} nets from {args.def_file}")
     estimates = read_macro_estimates(args.limits) if args.limits else None
 
     design = Design(components, ports, nets, views)
-    missing = [name for name in design.names if name not in power]
-    if missing:
-        fail(f"{len(missing)} DEF instances are not in the power table, first {missing[0]}")
-    extra = sorted(name for name in power if name not in design.index)
-    if extra:
-        fail(f"{len(extra)} power table instances are not in the DEF, first {extra[0]}")
-    for node, name in enumerate(design.names):
-        if power[name][0] != design.masters[node]:
-            fail(f"{name} is {design.masters[node]} in the DEF and {power[name][0]} in the power table")
+    if with_power:
+        check_power(design, power)
 
     # Charge every cell to a unit
     label, by_loads, by_drivers, unassigned = assign_units(design)
@@ -849,8 +875,9 @@ def measure(args):
 
     count = design.count
     area = [views[master]["size"][0] * views[master]["size"][1] for master in design.masters]
-    dynamic = [power[name][1] for name in design.names]
-    leakage = [power[name][2] for name in design.names]
+    # No power lists without the table, so that a power figure cannot slip through as zero
+    dynamic = [power[name][1] for name in design.names] if with_power else None
+    leakage = [power[name][2] for name in design.names] if with_power else None
     standard = [node for node in range(count) if design.kinds[node] not in ("physical", "macro")]
     macros = [node for node in range(count) if design.kinds[node] == "macro"]
     physical = [node for node in range(count) if design.kinds[node] == "physical"]
@@ -868,13 +895,15 @@ def measure(args):
         if isinstance(value, float):
             value = f"{value * 1e3:.6f}" if column.endswith("mW") else f"{value:.4f}"
         records.append((section, row, column, value))
-    title = "Area and power by unit"
+    title = "Area and power by unit" if with_power else "Area and added buffers by unit"
     out += [title, "=" * len(title), ""]
     out.append("Inputs, read by scripts/measure_units.py:")
     out.append("")
-    for role, path in [("DEF", args.def_file), ("power table", args.power)] + \
+    for role, path in [("DEF", args.def_file)] + ([("power table", args.power)] if with_power else []) + \
             [("LEF", path) for path in args.lef] + ([("limits", args.limits)] if args.limits else []):
         out.append(f"- {role}: ``{path}`` (sha256 {sha256(path)})")
+    if not with_power:
+        out.append("- power table: not read (--no-power), so no power figures follow")
     out.append("")
 
     # Units
@@ -885,8 +914,11 @@ def measure(args):
     for node in macros:
         table[label[node]]["macro"].append(node)
     rows = []
-    headers = ["unit", "cells", "added", "area um2", "registers", "clock mW", "registers mW",
-               "comb. mW", "leakage mW", "total mW", "macros", "macro mW"]
+    if with_power:
+        headers = ["unit", "cells", "added", "area um2", "registers", "clock mW", "registers mW",
+                   "comb. mW", "leakage mW", "total mW", "macros", "macro mW"]
+    else:
+        headers = ["unit", "cells", "added", "area um2", "registers", "macros"]
 
     def sums(nodes):
         groups = collections.defaultdict(list)
@@ -896,6 +928,13 @@ def measure(args):
             [math.fsum(leakage[node] for node in nodes)]
 
     def unit_row(unit, nodes, macro_nodes):
+        if not with_power:
+            values = [len(nodes), sum(1 for node in nodes if keys[node]),
+                      math.fsum(area[node] for node in nodes),
+                      sum(1 for node in nodes if design.kinds[node] == "register"), len(macro_nodes)]
+            for column, value in zip(headers[1:], values):
+                record("units", unit, column, value)
+            return [unit, values[0], values[1], um2(values[2]), values[3], values[4]]
         clock, registers, combinational, leak = sums(nodes)
         values = [len(nodes), sum(1 for node in nodes if keys[node]),
                   math.fsum(area[node] for node in nodes),
@@ -917,11 +956,12 @@ def measure(args):
                f"{len(physical)} physical-only cells ({', '.join(sorted(physical_kinds))}) are not counted in "
                f"them. Area is the LEF SIZE of each cell. Added cells are those of the layout-added prefixes below.")
     out.append("")
-    out.append("Power is in mW from the power table. Clock is the internal and switching power of the clock "
-               "tree cells (clock gates and the buffers that drive only clock nets), registers that of the "
-               "DFF, SDF and latch cells, and comb. that of every other standard cell. Leakage is that of "
-               "every standard cell. Macro power is apart and includes its leakage.")
-    out.append("")
+    if with_power:
+        out.append("Power is in mW from the power table. Clock is the internal and switching power of the clock "
+                   "tree cells (clock gates and the buffers that drive only clock nets), registers that of the "
+                   "DFF, SDF and latch cells, and comb. that of every other standard cell. Leakage is that of "
+                   "every standard cell. Macro power is apart and includes its leakage.")
+        out.append("")
     out.append(rst_table(headers, rows))
     out.append("")
 
@@ -953,16 +993,20 @@ def measure(args):
     rows = []
     for name in sorted(domains, key=lambda key: (key != "core_clk, ungated", key)):
         nodes = domains[name]
-        values = [len(nodes), math.fsum(area[node] for node in nodes), sinks[name],
-                  math.fsum(dynamic[node] for node in nodes), math.fsum(leakage[node] for node in nodes)]
-        rows.append([name, values[0], um2(values[1]), values[2], mw(values[3]), mw(values[4])])
+        values = [len(nodes), math.fsum(area[node] for node in nodes), sinks[name]]
+        row = [name, values[0], um2(values[1]), values[2]]
+        if with_power:
+            values += [math.fsum(dynamic[node] for node in nodes), math.fsum(leakage[node] for node in nodes)]
+            row += [mw(values[3]), mw(values[4])]
+        rows.append(row)
         for column, value in zip(["cells", "area um2", "sinks", "dynamic mW", "leakage mW"], values):
             record("clock tree", name, column, value)
     out += ["Clock tree by gate", "------------------", ""]
     out.append("Each clock buffer is listed under the nearest clock gate above it, and a gate under its own "
                "gated clock. Sinks are the pins of other cells that the group's nets reach.")
     out.append("")
-    out.append(rst_table(["clock", "cells", "area um2", "sinks", "dynamic mW", "leakage mW"], rows))
+    out.append(rst_table(["clock", "cells", "area um2", "sinks"] +
+                         (["dynamic mW", "leakage mW"] if with_power else []), rows))
     out.append("")
 
     # Layout-added cells
@@ -978,17 +1022,20 @@ def measure(args):
                            sorted(masters.items(), key=lambda item: (-item[1], item[0]))[:3])
         values = [len(nodes), math.fsum(area[node] for node in nodes),
                   sum(1 for node in nodes if design.sources[node] == "TIMING"),
-                  sum(1 for node in nodes if threshold(design.masters[node]) == "SLVT"),
-                  math.fsum(dynamic[node] + leakage[node] for node in nodes)]
-        rows.append([key + ("" if key.startswith("named") else "*"), values[0], um2(values[1]), values[2],
-                     values[3], mw(values[4]), common])
+                  sum(1 for node in nodes if threshold(design.masters[node]) == "SLVT")]
+        row = [key + ("" if key.startswith("named") else "*"), values[0], um2(values[1]), values[2], values[3]]
+        if with_power:
+            values.append(math.fsum(dynamic[node] + leakage[node] for node in nodes))
+            row.append(mw(values[4]))
+        rows.append(row + [common])
         for column, value in zip(["cells", "area um2", "SOURCE TIMING", "SLVT", "power mW"], values):
             record("added cells", key, column, value)
     out += ["Layout-added cells", "------------------", ""]
     out.append("Cells by name prefix as the DEF holds them, with the DEF's SOURCE TIMING mark and the "
                "commonest masters.")
     out.append("")
-    out.append(rst_table(["prefix", "cells", "area um2", "SOURCE TIMING", "SLVT", "power mW", "masters"], rows))
+    out.append(rst_table(["prefix", "cells", "area um2", "SOURCE TIMING", "SLVT"] +
+                         (["power mW"] if with_power else []) + ["masters"], rows))
     out.append("")
 
     # Classes of the added buffers
@@ -1017,8 +1064,11 @@ def measure(args):
         values += [sum(1 for item in items if item[1] == key) for key in prefix_columns]
         values.append(sum(1 for item in items if item[1] in port_keys))
         values.append(sum(1 for item in items if threshold(design.masters[item[0]]) == "SLVT"))
-        values.append(math.fsum(dynamic[item[0]] + leakage[item[0]] for item in items))
-        rows.append([path_class, detail, values[0], um2(values[1])] + values[2:-1] + [mw(values[-1])])
+        if with_power:
+            values.append(math.fsum(dynamic[item[0]] + leakage[item[0]] for item in items))
+            rows.append([path_class, detail, values[0], um2(values[1])] + values[2:-1] + [mw(values[-1])])
+        else:
+            rows.append([path_class, detail, values[0], um2(values[1])] + values[2:])
         names = ["cells", "area um2"] + prefix_columns + ["port buffers", "SLVT", "power mW"]
         for column, value in zip(names, values):
             record("buffer classes", f"{path_class}: {detail}", column, value)
@@ -1046,7 +1096,7 @@ def measure(args):
     out.append(rst_table(["class", "cells", "area um2"] + prefix_columns + ["port buffers"], summary_rows))
     out.append("")
     out.append(rst_table(["class", "detail", "cells", "area um2"] + prefix_columns +
-                         ["port buffers", "SLVT", "power mW"], rows))
+                         ["port buffers", "SLVT"] + (["power mW"] if with_power else []), rows))
     out.append("")
 
     # Master families of the added buffers
@@ -1103,14 +1153,6 @@ def measure(args):
     out.append("")
 
     # Totals
-    clock, registers, combinational, leak = sums(standard)
-    macro_total = math.fsum(dynamic[node] + leakage[node] for node in macros)
-    macro_leakage = math.fsum(leakage[node] for node in macros)
-    class_leakage = collections.defaultdict(list)
-    for node in standard:
-        class_leakage[power_class(node)].append(leakage[node])
-    leak_by = {name: math.fsum(values) for name, values in class_leakage.items()}
-    physical_power = math.fsum(dynamic[node] + leakage[node] for node in physical)
     summary = [
         ("placed cells (DEF components)", count),
         ("physical-only cells, not counted", ", ".join(f"{kind} {number}" for kind, number in
@@ -1124,51 +1166,63 @@ def measure(args):
         ("standard-cell area um2", um2(math.fsum(area[node] for node in standard))),
         ("registers", sum(1 for node in standard if design.kinds[node] == "register")),
         ("clock tree cells", len(design.clock)),
-        ("clock tree dynamic mW", mw(clock)),
-        ("registers dynamic mW", mw(registers)),
-        ("combinational dynamic mW", mw(combinational)),
-        ("standard-cell leakage mW", mw(leak)),
-        ("standard cells total mW", mw(clock + registers + combinational + leak)),
-        ("macros total mW (power table)", mw(macro_total)),
-        ("physical-only cells mW", mw(physical_power)),
-        ("table total mW", mw(clock + registers + combinational + leak + macro_total + physical_power)),
     ]
+    if with_power:
+        clock, registers, combinational, leak = sums(standard)
+        macro_total = math.fsum(dynamic[node] + leakage[node] for node in macros)
+        macro_leakage = math.fsum(leakage[node] for node in macros)
+        class_leakage = collections.defaultdict(list)
+        for node in standard:
+            class_leakage[power_class(node)].append(leakage[node])
+        leak_by = {name: math.fsum(values) for name, values in class_leakage.items()}
+        physical_power = math.fsum(dynamic[node] + leakage[node] for node in physical)
+        summary += [
+            ("clock tree dynamic mW", mw(clock)),
+            ("registers dynamic mW", mw(registers)),
+            ("combinational dynamic mW", mw(combinational)),
+            ("standard-cell leakage mW", mw(leak)),
+            ("standard cells total mW", mw(clock + registers + combinational + leak)),
+            ("macros total mW (power table)", mw(macro_total)),
+            ("physical-only cells mW", mw(physical_power)),
+            ("table total mW", mw(clock + registers + combinational + leak + macro_total + physical_power)),
+        ]
     for key in sorted(added, key=lambda key: (-len(added[key]), key)):
         summary.append((f"added {key}" + ("" if key.startswith("named") else "*"), len(added[key])))
-
-    # Classes as the sign-off groups them
-    signoff = [
-        ("clock (clock tree, leakage included)", clock + leak_by.get("clock tree", 0.0)),
-        ("sequential (registers, leakage included)", registers + leak_by.get("registers", 0.0)),
-        ("combinational (leakage included)", combinational + leak_by.get("combinational", 0.0)),
-        ("macro, power table", macro_total),
-        ("leakage, standard cells and macros", leak + macro_leakage),
-    ]
-    if estimates is not None:
-        macro_masters = collections.Counter(design.masters[node] for node in macros)
-        lacking = sorted(master for master in macro_masters if master not in estimates)
-        if lacking:
-            fail(f"{args.limits} gives no macro_mw for {', '.join(lacking)}")
-        extra_mw = math.fsum(estimates[master] * number for master, number in macro_masters.items())
-        signoff.append(("macro, full-rate estimate from limits", extra_mw * 1e-3))
-        signoff.append(("macro, table plus estimate", macro_total + extra_mw * 1e-3))
-        signoff.append(("total, table plus estimate", clock + registers + combinational + leak + macro_total +
-                        physical_power + extra_mw * 1e-3))
-    else:
-        signoff.append(("macro, full-rate estimate", "not read (no --limits)"))
     out += ["Totals", "------", ""]
     out.append(rst_table(["figure", "value"], summary))
     out.append("")
-    out += ["Sign-off classes", "----------------", ""]
-    out.append("The same power grouped as the sign-off report groups it, in mW.")
-    out.append("")
-    rows = [(name, mw(value) if isinstance(value, float) else value) for name, value in signoff]
-    out.append(rst_table(["class", "mW"], rows))
-    out.append("")
     for name, value in summary:
         record("totals", name, "value", value)
-    for name, value in signoff:
-        record("sign-off classes", name, "mW", value)
+
+    # Classes as the sign-off groups them
+    if with_power:
+        signoff = [
+            ("clock (clock tree, leakage included)", clock + leak_by.get("clock tree", 0.0)),
+            ("sequential (registers, leakage included)", registers + leak_by.get("registers", 0.0)),
+            ("combinational (leakage included)", combinational + leak_by.get("combinational", 0.0)),
+            ("macro, power table", macro_total),
+            ("leakage, standard cells and macros", leak + macro_leakage),
+        ]
+        if estimates is not None:
+            macro_masters = collections.Counter(design.masters[node] for node in macros)
+            lacking = sorted(master for master in macro_masters if master not in estimates)
+            if lacking:
+                fail(f"{args.limits} gives no macro_mw for {', '.join(lacking)}")
+            extra_mw = math.fsum(estimates[master] * number for master, number in macro_masters.items())
+            signoff.append(("macro, full-rate estimate from limits", extra_mw * 1e-3))
+            signoff.append(("macro, table plus estimate", macro_total + extra_mw * 1e-3))
+            signoff.append(("total, table plus estimate", clock + registers + combinational + leak +
+                            macro_total + physical_power + extra_mw * 1e-3))
+        else:
+            signoff.append(("macro, full-rate estimate", "not read (no --limits)"))
+        out += ["Sign-off classes", "----------------", ""]
+        out.append("The same power grouped as the sign-off report groups it, in mW.")
+        out.append("")
+        rows = [(name, mw(value) if isinstance(value, float) else value) for name, value in signoff]
+        out.append(rst_table(["class", "mW"], rows))
+        out.append("")
+        for name, value in signoff:
+            record("sign-off classes", name, "mW", value)
 
     # Odd findings
     notes = []
