@@ -312,6 +312,19 @@ proc scan_next_flops {net} {
   return $found
 }
 
+# Read the clock arrival at the driver of a tree net
+proc tree_arrival {net} {
+  set driver [driver_inst $net]
+  if {$driver eq ""} { return 0.0 }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set time [get_property [get_pins [$driver getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {[string is double -strict $time] && abs($time) < 1e6} { return $time }
+    }
+  }
+  error "scan: no clock arrival at the driver of [$net getName]"
+}
+
 # Order each chain by clock leaf
 # A hop between registers of one leaf buffer sees no skew, so after the
 # tree each chain visits every leaf cluster once, in the order in which the
@@ -334,6 +347,7 @@ proc restitch_by_clock_leaf {chain_count} {
     if {[llength $order] < 2} { error "scan: chain $chain cannot be traced" }
     set end_flop [lindex $order end]
     set rank [dict create]
+    set arrival [dict create]
     set gate_rank [dict create]
     set keyed {}
     set position 0
@@ -342,16 +356,31 @@ proc restitch_by_clock_leaf {chain_count} {
       set leaf_net [[$inst findITerm CLK] getNet]
       set leaf [$leaf_net getName]
       set gate [driver_inst $leaf_net]
+      set tree_net $leaf_net
       if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]] && ![string match *u_clock_gate* [$gate getName]]} {
-        set tree [[[$gate findITerm CLK] getNet] getName]
-      } else {
-        set tree $leaf
+        set tree_net [[$gate findITerm CLK] getNet]
+      } elseif {$gate ne "" && [string match BUF* [[$gate getMaster] getName]]} {
+        set tree_net [[$gate findITerm A] getNet]
       }
-      if {![dict exists $rank $tree]} { dict set rank $tree [dict size $rank] }
+      set tree [$tree_net getName]
+      if {![dict exists $rank $tree]} {
+        dict set rank $tree [dict size $rank]
+        dict set arrival $tree [tree_arrival $tree_net]
+      }
       if {![dict exists $gate_rank $leaf]} { dict set gate_rank $leaf [dict size $gate_rank] }
-      lappend keyed [list [dict get $rank $tree] [dict get $gate_rank $leaf] $position $inst]
+      lappend keyed [list [dict get $rank $tree] [dict get $gate_rank $leaf] $position $inst $tree]
       incr position
     }
+    # Visit the clusters from the latest clock to the earliest
+    # A hop into a cluster that is clocked earlier than the one it leaves
+    # cannot miss hold, so only hops inside a cluster need delay cells.
+    set cluster_order [lsort -real -decreasing -index 1 [lmap {tree time} $arrival { list $tree $time }]]
+    set position 0
+    foreach item $cluster_order {
+      dict set rank [lindex $item 0] $position
+      incr position
+    }
+    set keyed [lmap item $keyed { lreplace $item 0 0 [dict get $rank [lindex $item 4]] }]
     set keyed [lsort -integer -index 1 $keyed]
     set order [lmap item [lsort -integer -index 0 $keyed] { lindex $item 3 }]
     lappend order $end_flop
