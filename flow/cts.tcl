@@ -439,10 +439,31 @@ foreach tap $taps {
       [lindex $item 2] disconnect
       [lindex $item 2] connect $net
     }
+    place_at [expr {$index == 0 ? $tap_inst : $extra}] $group
     incr index
   }
 }
 puts "cts: $clusters cluster buffers, $leaves leaf buffers"
+
+# Move each spine buffer to the weight of its taps
+# A tap is weighed by the cluster buffers that it drives. Columns with many
+# registers then hang nearer the spine buffer, which keeps the far end of a
+# loaded half spine from coming late.
+foreach inst $trunk_cells {
+  if {![string match clkbuf_trunk_*_spine* [$inst getName]]} continue
+  set sum 0.0
+  set weight 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set tap [$iterm getInst]
+    set count [expr {[llength [[[$tap findITerm Y] getNet] getITerms]] - 1}]
+    set sum [expr {$sum + $count * [lindex [sink_place $iterm] 0]}]
+    incr weight $count
+  }
+  lassign [$inst getLocation] x y
+  set width [um [[$inst getMaster] getWidth]]
+  $inst setLocation [dbu [expr {$sum / $weight - $width / 2.0}]] $y
+}
 
 # Even out the arrivals by sizing
 # Each leaf driver (leaf buffer or bank gate) and each cluster buffer is
@@ -468,6 +489,7 @@ proc resize {inst step} {
 }
 proc loads_of {inst} {
   set output [expr {[$inst findITerm Y] ne "NULL" ? [$inst findITerm Y] : [$inst findITerm GCLK]}]
+  if {$output eq "NULL"} { return {} }
   lmap iterm [[$output getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }
 }
 proc register_pins {inst} {
@@ -507,15 +529,91 @@ foreach inst [concat $cluster_cells $driver_cells] {
   set pins [register_pins $inst]
   if {[llength $pins]} { dict set groups $inst $pins }
 }
-set tolerance 6.0
-foreach {level cells} [list clusters $cluster_cells clusters $cluster_cells leaves $driver_cells leaves $driver_cells] {
+proc level_means {cells} {
   estimate_parasitics -placement
   set means [dict create]
   foreach inst $cells {
-    if {[dict exists $groups $inst]} { dict set means $inst [mean_of [dict get $groups $inst]] }
+    if {[dict exists $::groups $inst]} { dict set means $inst [mean_of [dict get $::groups $inst]] }
   }
+  return $means
+}
+proc median_of {means} {
   set sorted [lsort -real [dict values $means]]
-  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# Delay the taps and clusters that come far too early
+# A group that is early by more than a sizing step can close gets a delay
+# cell in front of its driver, chosen by how early it is. The delay cells
+# drive one pin, and the sizing rounds below tune them with the clusters.
+set delay_cells {}
+proc insert_delay {inst deficit} {
+  set master [expr {$deficit < 35 ? "HB1xp67_ASAP7_75t_L" : ($deficit < 50 ? "HB2xp67_ASAP7_75t_L" : \
+    ($deficit < 65 ? "HB3xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L"))}]
+  set index [llength $::delay_cells]
+  set delay [odb::dbInst_create $::block [[ord::get_db] findMaster $master] clkbuf_delay_$index]
+  lassign [$inst getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set input [$inst findITerm A]
+  [$delay findITerm A] connect [$input getNet]
+  set net [odb::dbNet_create $::block clknet_delay_$index]
+  $net setSigType CLOCK
+  [$delay findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  lappend ::delay_cells $delay
+  lappend ::trunk_cells $delay
+  return $delay
+}
+set tap_cells {}
+foreach inst $trunk_cells {
+  if {[string match clkbuf_trunk_*_tap* [$inst getName]]} { lappend tap_cells $inst }
+}
+foreach inst $tap_cells {
+  set pins [register_pins $inst]
+  if {[llength $pins]} { dict set groups $inst $pins }
+}
+set delay_least 15.0
+foreach {level cells} [list taps $tap_cells clusters $cluster_cells] {
+  set means [level_means $cells]
+  set median [median_of $means]
+  set added 0
+  dict for {inst mean} $means {
+    if {$mean < $median - $delay_least} {
+      set delay [insert_delay $inst [expr {$median - $mean}]]
+      dict set groups $delay [dict get $groups $inst]
+      lappend cluster_cells $delay
+      incr added
+    }
+  }
+  puts [format "cts: %s median %.1f ps, %d delay cells added" $level $median $added]
+}
+
+# Size towards the median
+# The leaf drivers that stay early after the cluster rounds get delay cells
+# of their own before their last rounds.
+set tolerance 6.0
+foreach {level cells} [list clusters $cluster_cells clusters $cluster_cells clusters $cluster_cells \
+                         leaves $driver_cells leaves $driver_cells delays {} leaves $driver_cells] {
+  if {$level eq "delays"} {
+    set means [level_means $driver_cells]
+    set median [median_of $means]
+    set added 0
+    dict for {inst mean} $means {
+      if {$mean < $median - $delay_least && [$inst findITerm A] ne "NULL"} {
+        set delay [insert_delay $inst [expr {$median - $mean}]]
+        dict set groups $delay [dict get $groups $inst]
+        lappend driver_cells $delay
+        incr added
+      }
+    }
+    puts [format "cts: leaves median %.1f ps, %d delay cells added" $median $added]
+    continue
+  }
+  set means [level_means $cells]
+  set sorted [lsort -real [dict values $means]]
+  set median [median_of $means]
   set up 0
   set down 0
   dict for {inst mean} $means {
