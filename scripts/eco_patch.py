@@ -14,6 +14,7 @@ import time
 import numpy as np
 
 SPARE_FLOP = "DFFHQNx1_ASAP7_75t_L"
+GATE_COPY = re.compile(r"^(.*)_copy[0-9]+$")
 START = time.time()
 
 
@@ -737,15 +738,25 @@ def key_points(model, cells, sink_gate, gate_parent, skip_ports, spares, members
             memo[gate] = frozenset(found)
         return memo[gate]
 
-    gate_keys = {}
+    # Take a clock gate and the copies that the clock stage made of it as one
+    # gate, named by all the registers behind them. The copies share the
+    # enable, so the gate's own enable pin stands for all of them.
+    families = collections.defaultdict(list)
     for gate in model.icgs:
         if gate in spares:
             continue
-        key = sinks(gate)
+        match = GATE_COPY.match(gate)
+        families[match.group(1) if match else gate].append(gate)
+    gate_keys = {}
+    for family, gates in families.items():
+        head = family if family in gates else None
+        if head is None:
+            raise EcoError(f"{netlist.path}: clock gate copies {sorted(gates)[0]}... have no original {family}")
+        key = frozenset().union(*(sinks(gate) for gate in gates))
         if key in gate_keys:
-            raise EcoError(f"{netlist.path}: clock gates {gate_keys[key]} and {gate} clock the same registers")
-        gate_keys[key] = gate
-        points[("icg", key)] = (gate, "ENA", model.pin_net(gate, "ENA"))
+            raise EcoError(f"{netlist.path}: clock gates {gate_keys[key]} and {head} clock the same registers")
+        gate_keys[key] = head
+        points[("icg", key)] = (head, "ENA", model.pin_net(head, "ENA"))
     return points
 
 
