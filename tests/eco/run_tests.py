@@ -138,6 +138,23 @@ def main():
     ok = result.returncode == 1 and "missing input" in result.stderr
     verdict("missing_input", ok, f"exit {result.returncode}, {result.stderr.strip()[-300:]}", started)
 
+    # Take a bank gate and the clock stage's copy of it as one gate
+    started = time.time()
+    result, out = run("gate_copy", "new.v", base="base_copied.v")
+    reasons = []
+    if result.returncode != 0:
+        reasons.append(f"exit {result.returncode}: {result.stderr.strip()[-300:]}")
+    elif "self-check: PASS" not in open(os.path.join(out, "summary.txt")).read():
+        reasons.append("summary lacks a passed self-check")
+    verdict("gate_copy", not reasons, "; ".join(reasons), started)
+
+    # Refuse a gate copy without its original
+    started = time.time()
+    result, out = run("orphan_copy", "new.v", base="base_orphan_copy.v")
+    ok = result.returncode == 1 and "have no original" in result.stderr
+    verdict("orphan_copy", ok, f"exit {result.returncode}, {result.stderr.strip()[-300:]}", started)
+    print(f"    {result.stderr.strip()}")
+
     # Refuse a reference rename whose register is not in the netlist
     started = time.time()
     spec = importlib.util.spec_from_file_location("eco_patch", SCRIPT)
