@@ -49,10 +49,10 @@ Clock
 -----
 
 ``core_clk`` is the only clock, 900.9 ps in functional mode and 5 ns in scan
-shift. The block builds its own tree from the west pin. The clock arrival
-at the registers, measured by ``make clock-tree`` on the final database of
-release 1.2 (build of 23:44), is the insertion delay that the chip's tree
-must allow for:
+shift. The block builds its own tree from the west pin (the clock plan of
+:doc:`specification`). The clock arrival at the registers, measured by
+``make clock-tree`` on the routed database of release 1.4, is the insertion
+delay that the chip's tree must allow for:
 
 .. list-table::
    :header-rows: 1
@@ -62,20 +62,20 @@ must allow for:
      - ``ch_*`` port registers (mean)
      - ``rpt_*`` port registers (mean)
    * - Slow (SS)
-     - 443.2 / 468.1 / 498.8 ps
-     - 486.9 ps
-     - 461.4 ps
+     - 367.0 / 405.5 / 446.9 ps
+     - 420.2 ps
+     - 406.5 ps
    * - Fast (FF)
-     - 260.8 / 274.8 / 293.4 ps
-     - 282.6 ps
-     - 270.5 ps
+     - 228.5 / 266.4 / 307.8 ps
+     - 270.9 ps
+     - 270.3 ps
 
-The insertion delay is 46 ps longer at SS than in release 1.1 (398.2 /
-421.8 / 451.6 ps), because about 800 register bank gates and their leaf
-buffers now sit between the tree and five in six registers. The SRAM macros
-are clocked ahead of their read registers on purpose (47 to 105 ps at the
-slow corner), which gives their read data more of the cycle and their
-inputs hold margin.
+Against release 1.3 (452.6 / 528.4 ps at SS, 268.0 / 305.1 ps at FF, min /
+max), the latest register comes 81.5 ps earlier at SS and 2.7 ps later at
+FF, and the earliest 85.6 ps and 39.5 ps earlier. Balance your tree to the
+mean at each corner. The SRAM macros are clocked ahead of their read
+registers on purpose (6.6 to 129.1 ps at the slow corner), which gives their
+read data more of the cycle.
 
 Port timing
 -----------

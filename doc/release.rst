@@ -199,7 +199,8 @@ Two are listed in ``signoff/pending`` with their best figure and cause.
   marker, and sign-off's routing check passes.
 - Not in ``signoff/pending``: the clock insertion delay at SS (registers
   452.6 to 528.4 ps, against 443.2 to 498.8 ps in release 1.2: 9 to 30 ps
-  later, within the tree's own spread of 56 ps; sign-off's skew rose from
+  later, while the spare flops themselves were clocked within the other
+  registers' range, 455.6 to 509.7 ps; sign-off's skew rose from
   51.5 to 77.7 ps and its port skew from 22.4 to 30.4 ps, against the limit
   of 45.0 ps), the hold buffers (4,648, against 4,944 in release 1.2, most
   on scan hops), and the math stage's storage, which is not shared yet

@@ -179,10 +179,8 @@ tones in order.
 Clocks, reset and test
 ----------------------
 
-There is one clock, ``core_clk``, which enters at the west edge and is built
-as one tree along the logic strip. The SRAM clock pins are taken off the
-macro tree and hung on the register tree, so the macros and the registers
-that capture their read data are clocked together. Each lane and ingest sit
+There is one clock, ``core_clk``, which enters at the west edge. Its tree is
+described in :ref:`clock-tree`. Each lane and ingest sit
 behind a clock gate (``cbf_clock_gate`` on the kit's ICG cell). A gate's
 enable comes from a register and is forced on while its unit is in reset,
 because a synchronous reset needs clock edges to act.
@@ -208,6 +206,129 @@ by location after the first global placement, each at most 1,500 flops long
 (1,402 to 1,404 in the release) and each ending on a reset flop. ``scan_en`` is the test enable of every clock
 gate, the register bank gates included, so every flop shifts. The SRAMs are
 not scanned.
+
+.. _clock-tree:
+
+Clock tree
+----------
+
+The clock tree is built by the flow's own clock stage, not by a tree builder.
+At the slow corner every cell of a clock path costs 30 to 45 ps however short
+its wire, so the tree is laid out to give every register the same, small
+number of cells, with long wide wires between them.
+
+Floor
+~~~~~
+
+``make clock-floor`` computes the least insertion delay that the kit allows.
+It finds the best repeater and spacing for a repeated wire at SS from the
+Liberty tables and the layer resistance and capacitance, with the stage input
+slew held at the 50 ps that the tree aims for, and adds the cells that every
+register must pass. Its stage model agrees with the static timer within 4.5%
+on a repeated chain. On the release 1.3 layout it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - Best repeated wire
+     - BUFx12f every 105 um on M6 (0.400 ps/um), every 115 um on M7
+       (0.369 ps/um)
+   * - Farthest sink from the clock pin, Manhattan
+     - 573.3 um (a macro clock pin), 572.0 um to a register
+   * - Floor of an ungated register (root, wire, leaf buffer)
+     - 254.0 ps
+   * - Floor of a register behind the unit gate and a bank gate that
+       drives two leaf buffers
+     - 319.2 ps
+
+The floor counts no derate, no via resistance and no detour.
+
+Topology
+~~~~~~~~
+
+Four clock domains share the trunk: the ungated registers and one domain
+behind each unit gate (lane 0, lane 1 and ingest). Every register passes
+eight cells, and up to three delay cells where a group came early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Level
+     - Cells
+     - Placement and load
+   * - 1, 2
+     - Feeder, two BUFx24
+     - On the trunk line at the middle of the logic strip (y 25.4 um),
+       130 um apart from the west pin to the centre of the strip
+   * - 3
+     - Unit gate (ICG) of each gated domain, BUFx4 for the ungated one
+     - At the centre of the trunk, so that each gate's fan-out starts there.
+       The BUFx4 stands in for the gate's delay.
+   * - 4
+     - Centre buffer of the domain, BUFx24
+     - Beside its gate, driving the two half spines
+   * - 5
+     - Spine buffer, BUFx24
+     - In each half of the strip, at the centre of its taps weighed by the
+       cluster buffers they drive
+   * - 6
+     - Tap, BUFx8 or BUFx16f
+     - One or more for each column of the strip (32.3 um wide), each at the
+       centre of the at most eight cluster buffers it drives. A column with
+       fewer than 24 sinks of a domain joins the nearest one.
+   * - 7
+     - Cluster buffer, BUFx12 before sizing
+     - At the centre of at most ten leaf drivers
+   * - 8
+     - Leaf driver: a leaf buffer (BUFx4 or BUFx6f) or a register bank gate
+       (ICGx2, ICGx3 or ICGx5)
+     - At the centre of at most 16 registers that lie within 24 um of each
+       other (half perimeter)
+
+Most register bank gates of synthesis drive registers spread along their
+datapath, up to the whole strip. The clock stage copies such a gate, one copy
+for each compact group of its registers. The copies share the enable and the
+test enable, so the function and the scan behaviour do not change. The trunk
+nets (levels 1 to 6) are routed at twice the width and spacing.
+
+After the tree is placed, the stage evens out the mean register arrival
+below each group at SS. A tap, cluster or leaf driver that comes more than
+15 ps before the median of its level gets an HB delay cell in front of it,
+and the cluster buffers and leaf drivers are then sized one step up or down
+in three rounds each, towards the median. The SRAM clock pins hang on the tree that clocks their own
+read-data registers, 30 ps ahead of the mean of those registers, as before.
+The spare flip-flops are ungated sinks and join the leaf groups of their
+column like any register. In release 1.3 they took no part in the rise of
+the clock skew: their arrivals (455.6 to 509.7 ps at SS) lay inside those of
+the other registers (452.6 to 528.4 ps).
+
+Aims
+~~~~
+
+The aims are measured on the routed and extracted database. ``make
+clock-tree`` reads each register's clock arrival at SS and FF, one corner a
+session, without derate. The sign-off reads its own clock skew, with the 5%
+derate. ``make measure-buffers`` counts the hold buffers by path class, and
+the sign-off's power table gives the clock-tree power at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Aim
+   * - Latest register clock arrival at SS
+     - 430 ps or less
+   * - Register skew at SS, FF
+     - 40 ps, 25 ps or less
+   * - Sign-off clock skew
+     - 45 ps or less
+   * - Hold buffers, of which on scan hops
+     - 3,000, 400 or fewer
+   * - Clock-tree power, TT workload
+     - 8.36 mW or less
 
 Spare cells
 -----------

@@ -1,5 +1,201 @@
-Clock skew of the macro hook-up
-===============================
+Clock tree
+==========
+
+Release 1.4 builds the clock by design in ``flow/cts.tcl``, as the
+specification's clock plan lays out. Release 1.3 had the stock tree builder's
+tree, balanced over the whole strip. Both columns below are on the routed and
+extracted database with the same netlist and the same placement, read by
+``make clock-tree`` one corner a session without derate, and by ``make
+measure-buffers``. The 1.4 column is the build of 5320f10.
+The sign-off figures of both releases are in the release notes of the
+documentation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Cells from the pin to a register
+     - 10 to 13
+     - 8 to 11 (eight, plus up to three delay cells)
+   * - Unit gates' clock pin at SS (level)
+     - 151.3 to 237.0 ps (3 to 5)
+     - 108.1 to 108.3 ps (2)
+   * - Register arrival at SS
+     - 452.6 to 528.4 ps
+     - 367.0 to 446.9 ps
+   * - Register skew at SS, FF
+     - 75.8, 37.1 ps
+     - 79.8, 79.3 ps
+   * - Register arrival at FF
+     - 268.0 to 305.1 ps
+     - 228.5 to 307.8 ps
+   * - Tree buffers, clock gates
+     - 2,917, 806
+     - 1,013, 2,560
+   * - Clock wire on M2/M3/M4/M5/M6/M7 (``make doc/images/chebec_cbf_clock.png``)
+     - 6.7/16.0/20.7/9.6/23.9/6.3 mm (83.2)
+     - 9.0/21.9/18.8/4.4/7.5/4.2 mm (65.8)
+   * - Hold buffers (scan hops)
+     - 4,648 (1,784)
+     - 6,062 (572)
+
+Arrivals by unit and gate, at SS (mean, spread):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3
+     - Release 1.4
+   * - Lane 0, lane 1
+     - 478.9, 476.4 ps (37.2, 43.9)
+     - 398.2, 399.2 ps (67.5, 68.7)
+   * - Ingest, channel buffer
+     - 489.7, 490.6 ps (69.6, 52.2)
+     - 410.5, 424.0 ps (74.6, 48.1)
+   * - SNR, packer, streamer
+     - 471.3, 471.9, 472.5 ps (39.2, 43.0, 39.0)
+     - 412.7, 419.5, 407.1 ps (36.7, 56.3, 42.2)
+   * - Ungated, behind a unit gate
+     - 478.3 ps (75.8), 477.2 to 480.0 ps (35.1 to 43.9)
+     - 417.6 ps (62.8), 395.8 to 397.0 ps (45.2 to 50.7)
+   * - Port registers ``ch_*``, ``rpt_*``
+     - 497.0, 467.6 ps (44.7, 15.5)
+     - 420.2, 406.5 ps (35.4, 10.1)
+
+Hold buffers by path class (``make measure-buffers``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3
+     - Release 1.4
+   * - scan enable, clock-gate enable, reset
+     - 2, 0, 1
+     - 6, 0, 2
+   * - scan hop
+     - 1,784
+     - 498
+   * - macro input, macro output
+     - 83, 0
+     - 338, 0
+   * - input port, output port
+     - 458, 13
+     - 462, 444
+   * - lane-internal, unit-internal, cross-unit
+     - 1,403, 759, 145
+     - 3,515, 542, 255
+   * - total
+     - 4,648
+     - 6,062
+
+What the design bought
+----------------------
+
+Every unit gate now stands at the centre of the trunk and clocks at 108 ps
+(151 to 237 ps before), so the gated fan-out starts early. The latest
+register comes 81.5 ps earlier at SS. The clock wire fell by a fifth, most
+of it on M5 and M6, where the stock tree ran its H-tree. The scan chains
+visit their clusters from the latest clock to the earliest, and the scan-hop
+hold buffers fell from 1,784 to 498.
+
+What missed
+-----------
+
+The skew did not fall. Most bank gates of synthesis drive registers spread
+along their datapath, so the stage copies them into 2,557 gates of compact
+groups. A register and its neighbour in a pipeline then often sit under two
+copies on different clusters, and the sizing evens out only the means of
+the groups at SS, within about 20 ps, while the spread inside a column stays
+at 40 to 70 ps. The hold repair pays for it inside the lanes (1,403 to
+3,515 buffers) and at the outputs (13 to 444), where the port registers now
+come earlier than the mean arrival that the budgets count from. The skew at
+FF is no smaller than at SS (79.3 against 79.8 ps), because the extremes are
+single groups whose lead or lag the sizing could not close at either corner.
+
+Trials
+------
+
+Each trial ran the clock stage on the placement of release 1.3. The first
+rows read the clock-stage database with placement estimates, the rows
+marked routed the extracted routed database, all at SS without derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 12 12
+
+   * - Tree
+     - Registers
+     - Skew
+     - Kept
+   * - Binary H-tree trunk of five levels, stock builder below 40 taps
+     - 333.3 to 579.7 ps
+     - 246.4 ps
+     - no
+   * - Two half spines, stock builder below the taps (four settings)
+     - best 380.9 to 536.6 ps
+     - 155.8 ps
+     - no
+   * - As above, bank gates sized and left to drive their registers
+     - 339.5 to 730.1 ps
+     - 373.3 ps
+     - no
+   * - Own clusters and leaves, each bank gate driving its registers
+     - 317.8 to 588.0 ps
+     - 270.2 ps
+     - no
+   * - Bank gates copied for compact groups, sized towards the median,
+       crowded taps shared, copies on their own column's tap; routed
+       (969eb46)
+     - 333.2 to 442.1 ps
+     - 109.0 ps
+     - no
+   * - Taps at their clusters, spines at the weight of their taps, delay
+       cells before early groups; routed (5320f10)
+     - 367.0 to 446.9 ps
+     - 79.8 ps
+     - yes
+   * - Delay chains of BUFx2 in place of the HB delay cells; routed
+     - 352.2 to 447.6 ps
+     - 95.4 ps
+     - no
+   * - Every macro fed through a tap buffer
+     - global routing left 16 edges, over the 12 allowed
+     -
+     - no
+   * - Macros hung on the tree before the sizing; routed
+     - 370.0 to 555.7 ps
+     - 185.7 ps
+     - no
+
+The stock builder below the taps built six to eight levels even for a
+column of 32 um, because it balanced every register against the deepest
+bank gate behind it, so it was dropped for the flow's own leaves. Feeding
+every macro through a tap buffer took the macro feeds up to the trunk's
+centre, and their long wires congested the strip. Hanging the macros before
+the sizing led the sizing to even out groups that the macro buffers then
+moved, and left 3,865 hold buffers on macro inputs.
+
+Loop slack
+----------
+
+The worst loop slack fell from +31.1 ps (release 1.2) to +20.8 ps in
+release 1.3 (lane 0 phi loop, ``iteration[2]`` to ``angle_reg[17]``). The
+path itself is the CORDIC step of the loop (789 ps of data). Its launch and
+capture registers sit behind two bank gates whose branches part after the
+lane gate's first buffer: the launch clock arrived at 506.9 ps and the
+capture clock at 435.8 ps with the derates, so 71 ps of skew ran against
+the path. The loss was the tree's, not the spare groups' or the repair's.
+With the designed tree the lane 0 phi loop has +30.2 ps, and the worst loop
+is the lane 0 psi loop at +22.7 ps (``make loop-slack`` on the build of
+5320f10).
+
+Macro hook-up (release 1.2)
+---------------------------
+
 
 The whole run of 08:51 read 93.0 ps of clock skew, against 51.7 ps in the
 run before it and the tree's own aim of 30 ps. ``make clock-tree`` measures
@@ -7,7 +203,7 @@ the clock arrival at every register and macro of the routed design, by unit,
 port group, gate subtree and macro, one corner a session on extracted wires.
 
 Diagnosis
----------
+~~~~~~~~~
 
 On the 08:51 database at the slow corner it read a register skew of
 90.0 ps. The gated lanes were not early because of their gates: the
@@ -32,7 +228,7 @@ which for some macros belonged to another macro, so the leads ranged from
 -30 to +105 ps.
 
 Fix
----
+~~~
 
 ``flow/cts.tcl`` now aims each macro clock 30 ps ahead of the mean of the
 macro's own read registers (its wrapper's ``rdata``), and a tree net that is
@@ -43,7 +239,7 @@ but left the macros 18 to 68 ps late, which would have cost hold buffers on
 every macro input.
 
 Result
-------
+~~~~~~
 
 Same netlist (registered channel port), same placement, slow corner, routed
 and extracted, no derate:

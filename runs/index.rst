@@ -308,6 +308,24 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - 0
      - 101,318
      - :doc:`eco_drill`
+   * - Designed clock tree, first routed build (969eb46)
+     - routed
+     - +16.2
+     - 0
+     - +4.2
+     - 10
+     - 0
+     - 102,429
+     - :doc:`clock_tree`
+   * - 16:39, designed clock tree with taps at their clusters and delay cells (5320f10)
+     - routed
+     - +21.2
+     - 0
+     - +5.8
+     - 7
+     - 0
+     - 102,702
+     - :doc:`clock_tree`
 
 The lane count comes from :doc:`trial_synthesis`.
 

@@ -103,7 +103,10 @@ Timing and clock
      - +20.8 ps
 
 The 100 spare flops are sinks of the ungated tree. The registers are
-clocked 9 to 30 ps later than in release 1.2, within the tree's own spread
-of 56 ps. The angle-engine loops keep positive slack with no exception, but
+clocked 9 to 30 ps later than in release 1.2. The spare flops themselves
+arrive at 455.6 to 509.7 ps, inside the range of the other registers, so
+the rise comes from the tree that the builder made over the new placement,
+not from the spares' own clock pins; no run measured how far that tree
+moves between two placements. The angle-engine loops keep positive slack with no exception, but
 lost 4 to 15 ps. Global routing leaves 12 single-track edges beside the strap
 pairs, against 6 (:doc:`congestion`).
