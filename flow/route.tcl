@@ -3,7 +3,20 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage 4_cts
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+
+# Read the constraints with more hold margin at the SRAMs
+# Sign-off read the hold of an SRAM's write data 8.5 ps worse than this
+# stage, on a broadcast net with a slow edge, so the repairs here see 8 ps
+# more hold uncertainty at the SRAM clock pins than the constraints give.
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend pins [get_pins [$inst getName]/clk] }
+  }
+  set_clock_uncertainty -hold 16 $pins
+}
+read_constraints
 set_wires
 
 # Route globally and repair on the routes
@@ -14,7 +27,7 @@ global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 
 # Pick the mean clock arrival again on routed estimates
-read_sdc $::env(FLOW_SDC)
+read_constraints
 estimate_parasitics -global_routing
 
 # Keep the first global route for every net that the repairs leave alone
@@ -87,7 +100,7 @@ detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 0
 # where the exact extraction of the report gave 3.2 ps, on a path in the
 # SNR unit that it did not price.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-read_sdc $::env(FLOW_SDC)
+read_constraints
 repair_routed_timing -hold_margin 5 -extract_args [list -exact -ext_model_file $platform/rcx_patterns.rules]
 
 save_stage 5_route
