@@ -707,9 +707,12 @@ foreach {pin register readers} $macro_clocks {
   $buffer setPlacementStatus PLACED
 
   # Walk up the tree while the macro clock is later than the aim
-  # A net driven from farther away feeds the macro through a small tap
-  # buffer beside its driver, so the long wire loads the tap and not the
-  # balanced tree net.
+  # A spine, or a net that reaches no nearer than the reach, feeds the macro
+  # through a small tap buffer at its pin nearest the macro, so the macro's
+  # wire loads the tap and not the balanced tree net. The walk ends at the
+  # spines:
+  # macro taps at the centre of the trunk drew their wires across half the
+  # strip and put 3.4% of drop on VDD there.
   set feed [clock_feed $register]
   set best ""
   set best_tap ""
@@ -717,16 +720,25 @@ foreach {pin register readers} $macro_clocks {
   while {$feed ne "" && $feed ne "NULL"} {
     set driver [driver_of $feed]
     if {$driver eq ""} break
-    lassign [$driver getLocation] driver_x driver_y
-    set reach [expr {(abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)) / double($dbu)}]
+    if {[regexp {^clkbuf_trunk_(feed_|.*_centre$|.*_gate$)} [$driver getName]] || [is_unit_gate $driver]} break
+    set reach ""
+    foreach iterm [$feed getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+      if {$reach eq "" || $distance < $reach} {
+        set reach $distance
+        set tap_x $x
+        set tap_y $y
+      }
+    }
     set tap ""
-    if {$reach > $feed_reach} {
+    if {$reach > $feed_reach || [string match clkbuf_trunk_*_spine* [$driver getName]]} {
       set tap [odb::dbInst_create $block $tap_master "clkbuf_macro_tap_${index}_$level"]
       set tap_net [odb::dbNet_create $block "clknet_macro_tap_${index}_$level"]
       $tap_net setSigType CLOCK
       [$tap findITerm A] connect $feed
       [$tap findITerm Y] connect $tap_net
-      $tap setLocation $driver_x $driver_y
+      $tap setLocation $tap_x $tap_y
       $tap setPlacementStatus PLACED
       [$buffer findITerm A] connect $tap_net
     } else {
