@@ -5,18 +5,22 @@ load_stage 4_cts
 set ::clock_tree_built 1
 
 # Read the constraints with more hold margin at the SRAMs
-# Sign-off read the hold of an SRAM's write data 8.5 ps worse than this
-# stage, on a broadcast net with a slow edge, so the repairs here see 8 ps
-# more hold uncertainty at the SRAM clock pins than the constraints give.
-proc read_constraints {} {
+# Sign-off read the hold of SRAM write-data inputs up to 14.5 ps worse than
+# this stage, where a late SRAM clock meets early registers and the repair
+# has strung delay cells on a slow edge. The repairs on the global routes
+# see 8 ps more hold uncertainty at the SRAM clock pins than the constraints
+# give, and the repair on the extracted routes 22 ps more. The full margin
+# on the global routes took 832 hold buffers into the strip there and cost
+# 19 ps of setup elsewhere.
+proc read_constraints {uncertainty} {
   read_sdc $::env(FLOW_SDC)
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend pins [get_pins [$inst getName]/clk] }
   }
-  set_clock_uncertainty -hold 16 $pins
+  set_clock_uncertainty -hold $uncertainty $pins
 }
-read_constraints
+read_constraints 16
 set_wires
 
 # Route globally and repair on the routes
@@ -27,7 +31,7 @@ global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 
 # Pick the mean clock arrival again on routed estimates
-read_constraints
+read_constraints 16
 estimate_parasitics -global_routing
 
 # Keep the first global route for every net that the repairs leave alone
@@ -100,7 +104,7 @@ detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 0
 # where the exact extraction of the report gave 3.2 ps, on a path in the
 # SNR unit that it did not price.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-read_constraints
+read_constraints 30
 repair_routed_timing -hold_margin 5 -extract_args [list -exact -ext_model_file $platform/rcx_patterns.rules]
 
 save_stage 5_route
