@@ -298,8 +298,14 @@ After the tree is placed, the stage evens out the mean register arrival
 below each group at SS. A tap, cluster or leaf driver that comes more than
 15 ps before the median of its level gets an HB delay cell in front of it,
 and the cluster buffers and leaf drivers are then sized one step up or down
-in three rounds each, towards the median. The SRAM clock pins hang on the tree that clocks their own
-read-data registers, 30 ps ahead of the mean of those registers, as before.
+in three rounds each, towards the median.
+
+The SRAM clock pins hang on the tree that clocks their own read-data
+registers, each through a BUFx12 below its pin, fed from the net that brings
+it nearest to 30 ps ahead of the mean of those registers. The search goes no
+higher than the spines, and a spine or a net that reaches no nearer than
+40 um feeds the macro through a BUFx4 at its pin nearest the macro, so that
+no macro wire starts at the centre of the trunk or loads a spine.
 The spare flip-flops are ungated sinks and join the leaf groups of their
 column like any register. In release 1.3 they took no part in the rise of
 the clock skew: their arrivals (455.6 to 509.7 ps at SS) lay inside those of
@@ -405,7 +411,8 @@ Every input of a spare is tied low through one of the group's two tie cells
 and every output is left open. The combinational spares and the ties are
 dont_touch, so repair neither sizes nor removes them, and their tie nets get
 no buffers. The spare flip-flops are sinks of the ``core_clk`` tree outside
-every clock gate, so the tree builder balances them with the registers. They
+every clock gate, and the clock stage puts them in the leaf groups of their
+column with the other registers. They
 have no reset pin, like every register of the design. A spare flip-flop
 that a fix uses gets its synchronous reset and any load enable from spare
 gates in front of its D pin (an AO22 around its own output for an enable).

@@ -6,7 +6,8 @@ specification's clock plan lays out. Release 1.3 had the stock tree builder's
 tree, balanced over the whole strip. Both columns below are on the routed and
 extracted database with the same netlist and the same placement, read by
 ``make clock-tree`` one corner a session without derate, and by ``make
-measure-buffers``. The 1.4 column is the build of 5320f10.
+measure-buffers``. The 1.4 column is the build of 6b8a98d, the release
+layout.
 The sign-off figures of both releases are in the release notes of the
 documentation.
 
@@ -21,25 +22,25 @@ documentation.
      - 8 to 11 (eight, plus up to three delay cells)
    * - Unit gates' clock pin at SS (level)
      - 151.3 to 237.0 ps (3 to 5)
-     - 108.1 to 108.3 ps (2)
+     - 103.8 to 104.0 ps (2)
    * - Register arrival at SS
      - 452.6 to 528.4 ps
-     - 367.0 to 446.9 ps
+     - 363.2 to 438.2 ps
    * - Register skew at SS, FF
      - 75.8, 37.1 ps
-     - 79.8, 79.3 ps
+     - 75.0, 81.8 ps
    * - Register arrival at FF
      - 268.0 to 305.1 ps
-     - 228.5 to 307.8 ps
+     - 224.1 to 305.9 ps
    * - Tree buffers, clock gates
      - 2,917, 806
-     - 1,013, 2,560
+     - 1,012, 2,560
    * - Clock wire on M2/M3/M4/M5/M6/M7 (``make doc/images/chebec_cbf_clock.png``)
      - 6.7/16.0/20.7/9.6/23.9/6.3 mm (83.2)
-     - 9.0/21.9/18.8/4.4/7.5/4.2 mm (65.8)
+     - 8.8/21.8/19.1/4.4/5.8/3.8 mm (63.7)
    * - Hold buffers (scan hops)
      - 4,648 (1,784)
-     - 6,062 (572)
+     - 5,903 (530)
 
 Arrivals by unit and gate, at SS (mean, spread):
 
@@ -51,19 +52,19 @@ Arrivals by unit and gate, at SS (mean, spread):
      - Release 1.4
    * - Lane 0, lane 1
      - 478.9, 476.4 ps (37.2, 43.9)
-     - 398.2, 399.2 ps (67.5, 68.7)
+     - 392.5, 395.1 ps (63.3, 59.4)
    * - Ingest, channel buffer
      - 489.7, 490.6 ps (69.6, 52.2)
-     - 410.5, 424.0 ps (74.6, 48.1)
+     - 399.8, 410.3 ps (64.8, 53.5)
    * - SNR, packer, streamer
      - 471.3, 471.9, 472.5 ps (39.2, 43.0, 39.0)
-     - 412.7, 419.5, 407.1 ps (36.7, 56.3, 42.2)
+     - 398.9, 406.1, 392.8 ps (41.2, 59.5, 42.7)
    * - Ungated, behind a unit gate
      - 478.3 ps (75.8), 477.2 to 480.0 ps (35.1 to 43.9)
-     - 417.6 ps (62.8), 395.8 to 397.0 ps (45.2 to 50.7)
+     - 403.7 ps (68.8), 391.0 to 393.9 ps (45.7 to 49.8)
    * - Port registers ``ch_*``, ``rpt_*``
      - 497.0, 467.6 ps (44.7, 15.5)
-     - 420.2, 406.5 ps (35.4, 10.1)
+     - 405.1, 391.9 ps (35.5, 11.6)
 
 Hold buffers by path class (``make measure-buffers``):
 
@@ -75,32 +76,32 @@ Hold buffers by path class (``make measure-buffers``):
      - Release 1.4
    * - scan enable, clock-gate enable, reset
      - 2, 0, 1
-     - 6, 0, 2
+     - 10, 0, 1
    * - scan hop
      - 1,784
-     - 498
+     - 530
    * - macro input, macro output
      - 83, 0
-     - 338, 0
+     - 589, 0
    * - input port, output port
      - 458, 13
-     - 462, 444
+     - 511, 94
    * - lane-internal, unit-internal, cross-unit
      - 1,403, 759, 145
-     - 3,515, 542, 255
+     - 3,261, 598, 309
    * - total
      - 4,648
-     - 6,062
+     - 5,903
 
 What the design bought
 ----------------------
 
-Every unit gate now stands at the centre of the trunk and clocks at 108 ps
+Every unit gate now stands at the centre of the trunk and clocks at 104 ps
 (151 to 237 ps before), so the gated fan-out starts early. The latest
-register comes 81.5 ps earlier at SS. The clock wire fell by a fifth, most
+register comes 90.2 ps earlier at SS. The clock wire fell by a fifth, most
 of it on M5 and M6, where the stock tree ran its H-tree. The scan chains
 visit their clusters from the latest clock to the earliest, and the scan-hop
-hold buffers fell from 1,784 to 498.
+hold buffers fell from 1,784 to 530.
 
 What missed
 -----------
@@ -111,10 +112,11 @@ groups. A register and its neighbour in a pipeline then often sit under two
 copies on different clusters, and the sizing evens out only the means of
 the groups at SS, within about 20 ps, while the spread inside a column stays
 at 40 to 70 ps. The hold repair pays for it inside the lanes (1,403 to
-3,515 buffers) and at the outputs (13 to 444), where the port registers now
-come earlier than the mean arrival that the budgets count from. The skew at
-FF is no smaller than at SS (79.3 against 79.8 ps), because the extremes are
-single groups whose lead or lag the sizing could not close at either corner.
+3,261 buffers), on the SRAM inputs (83 to 589, with the 8 ps of extra margin
+that the routing stage now gives them) and at the outputs (13 to 94). The
+skew at FF is larger than at SS (81.8 against 75.0 ps), because the
+extremes are single groups whose lead or lag the sizing, done at SS, could
+not close at either corner.
 
 Trials
 ------
@@ -179,6 +181,28 @@ centre, and their long wires congested the strip. Hanging the macros before
 the sizing led the sizing to even out groups that the macro buffers then
 moved, and left 3,865 hold buffers on macro inputs.
 
+First sign-off
+--------------
+
+``signoff run --only timing,layout --record`` on the build of 5320f10
+(started 16:54) failed two items:
+
+.. code-block:: text
+
+   FAIL  slack   fail hold/func/FF: -0.002711 ns (at least 0), u_ingest.tone_data[279]$_DFFE_PP_/QN
+                 to u_chanbuf.g_bank[11].u_sram.u_macro/wd_in[24]; 1 of 50216 endpoints miss
+   FAIL  ir      fail drop/VDD: 3.4199 % (at most 3), 23.9 mV at clkbuf_macro_tap_4_5 (255.609, 24.84)
+
+The hold miss is an SRAM write-data input on a broadcast net with a 158 ps
+edge, which the routing stage had read met with its 5 ps margin. The
+routing stage now reads 16 ps of hold uncertainty at the SRAM clock pins in
+place of 8 (a431ad7). The drop sat among 13 macro tap buffers that the SRAM
+hook-up had put at the trunk's centre, each driving a wire across up to
+half the strip: the walk up the tree had climbed to the centre because each
+of the eight levels below is a large step in time. The walk now ends at the
+spines, and a spine or a far net feeds a macro through a tap at its pin
+nearest the macro (6b8a98d). The tables above are of that build.
+
 Loop slack
 ----------
 
@@ -189,9 +213,17 @@ capture registers sit behind two bank gates whose branches part after the
 lane gate's first buffer: the launch clock arrived at 506.9 ps and the
 capture clock at 435.8 ps with the derates, so 71 ps of skew ran against
 the path. The loss was the tree's, not the spare groups' or the repair's.
-With the designed tree the lane 0 phi loop has +30.2 ps, and the worst loop
-is the lane 0 psi loop at +22.7 ps (``make loop-slack`` on the build of
-5320f10).
+
+On the release 1.4 layout (``make loop-slack`` on the build of 6b8a98d) the
+loops read +20.7 ps (lane 0 phi), +35.6 ps (lane 0 psi), +23.0 ps (lane 1
+phi) and +39.3 ps (lane 1 psi). The worst is again the lane 0 phi loop,
+``iteration[0]`` to ``angle_reg[17]``, now 0.1 ps short of the +20.8 ps
+that release 1.3 held. Its two registers share the clock down to one
+cluster buffer, and part under two bank-gate leaves: an ICGx5 copy with 14
+registers (43.7 ps) launches and an ICGx3 with 9 (28.3 ps) captures, so
+15 ps of skew still runs against the 808 ps data path. On the build of
+5320f10, with the macros fed from the trunk's centre, the worst loop had
+read +22.7 ps.
 
 Macro hook-up (release 1.2)
 ---------------------------
