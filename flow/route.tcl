@@ -105,6 +105,11 @@ detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 0
 # SNR unit that it did not price.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 read_constraints 30
-repair_routed_timing -hold_margin 5 -extract_args [list -exact -ext_model_file $platform/rcx_patterns.rules]
+# Keep 10% of each slew limit in hand on the extracted routes
+# Sign-off read an SRAM write-data net that spans four macros and a hold
+# buffer at 335.5 ps against the 320 ps limit, where this stage read it
+# within the limit.
+repair_routed_timing -hold_margin 5 -design_args {-slew_margin 10} \
+  -extract_args [list -exact -ext_model_file $platform/rcx_patterns.rules]
 
 save_stage 5_route
