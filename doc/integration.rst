@@ -62,19 +62,19 @@ delay that the chip's tree must allow for:
      - ``ch_*`` port registers (mean)
      - ``rpt_*`` port registers (mean)
    * - Slow (SS)
-     - 367.0 / 405.5 / 446.9 ps
-     - 420.2 ps
-     - 406.5 ps
+     - 363.2 / 397.2 / 438.2 ps
+     - 405.1 ps
+     - 391.9 ps
    * - Fast (FF)
-     - 228.5 / 266.4 / 307.8 ps
-     - 270.9 ps
-     - 270.3 ps
+     - 224.1 / 261.2 / 305.9 ps
+     - 262.1 ps
+     - 262.0 ps
 
 Against release 1.3 (452.6 / 528.4 ps at SS, 268.0 / 305.1 ps at FF, min /
-max), the latest register comes 81.5 ps earlier at SS and 2.7 ps later at
-FF, and the earliest 85.6 ps and 39.5 ps earlier. Balance your tree to the
+max), the latest register comes 90.2 ps earlier at SS and 0.8 ps later at
+FF, and the earliest 89.4 ps and 43.9 ps earlier. Balance your tree to the
 mean at each corner. The SRAM macros are clocked ahead of their read
-registers on purpose (6.6 to 129.1 ps at the slow corner), which gives their
+registers on purpose (7.3 to 54.8 ps at the slow corner), which gives their
 read data more of the cycle.
 
 Port timing
@@ -115,12 +115,12 @@ block adds no combinational path between its neighbours.
 
 The timing models are written without a driving cell, so they can read a
 port a little better than sign-off reads it with the specified BUFx4 driver.
-On the views of the release 1.3 layout the fast models read hold up to
-3.0 ps better (``rpt_*`` outputs 3.0, ``scan_out`` 2.9, ``ch_ready`` 2.8,
-reset and scan inputs 0.4 ps, and ``ch_*`` inputs 1.3 ps worse, where
-sign-off reads 18.2 ps on ``ch_*``), and the slow models read setup up to
-3.5 ps better (``rpt_ready``). Drive the inputs with a BUFx4 or weaker, and
-keep 4 ps of your own hold margin and 4 ps of setup margin on the ports. The table of every port group is in
+On the views of the release 1.4 layout the fast models read hold up to
+2.3 ps better (``ch_*`` inputs 2.3, reset and scan inputs 1.7 ps) and the
+slow models read setup up to 0.1 ps better (``rpt_ready``); release 1.3's
+models read up to 3.0 and 3.5 ps better. Drive the inputs with a BUFx4 or
+weaker, and keep 4 ps of your own hold margin and 4 ps of setup margin on
+the ports. The table of every port group is in
 :doc:`release`.
 
 Reset
@@ -191,6 +191,9 @@ each with a first line that names its generator. Sign-off rebuilds the
 abstract and compares it with the committed copy, and ``make views``
 compares all three. The netlist is not committed, because of its size
 (13 MB). Take it, with the SPEF and the constraints, from ``make views``.
+The committed abstract is that of release 1.3, which the release 1.4
+layout rebuilds unchanged, and the committed timing models are those of
+release 1.4.
 
 Each view is read again in a fresh session: the GDS in KLayout, the LEF in
 openroad against the layout, and the netlist with the Liberty, SPEF and each
