@@ -6,8 +6,9 @@ specification's clock plan lays out. Release 1.3 had the stock tree builder's
 tree, balanced over the whole strip. Both columns below are on the routed and
 extracted database with the same netlist and the same placement, read by
 ``make clock-tree`` one corner a session without derate, and by ``make
-measure-buffers``. The 1.4 column is the build of 6b8a98d, the release
-layout.
+measure-buffers``. The 1.4 column is the release layout, the build of
+a6804fa, whose clock stage equals that of 6b8a98d: ``make clock-tree``
+reads the same arrivals on both.
 The sign-off figures of both releases are in the release notes of the
 documentation.
 
@@ -40,7 +41,7 @@ documentation.
      - 8.8/21.8/19.1/4.4/5.8/3.8 mm (63.7)
    * - Hold buffers (scan hops)
      - 4,648 (1,784)
-     - 5,903 (530)
+     - 6,272 (524)
 
 Arrivals by unit and gate, at SS (mean, spread):
 
@@ -76,22 +77,22 @@ Hold buffers by path class (``make measure-buffers``):
      - Release 1.4
    * - scan enable, clock-gate enable, reset
      - 2, 0, 1
-     - 10, 0, 1
+     - 11, 0, 2
    * - scan hop
      - 1,784
-     - 530
+     - 524
    * - macro input, macro output
      - 83, 0
-     - 589, 0
+     - 905, 0
    * - input port, output port
      - 458, 13
-     - 511, 94
+     - 504, 86
    * - lane-internal, unit-internal, cross-unit
      - 1,403, 759, 145
-     - 3,261, 598, 309
+     - 3,248, 660, 332
    * - total
      - 4,648
-     - 5,903
+     - 6,272
 
 What the design bought
 ----------------------
@@ -101,7 +102,7 @@ Every unit gate now stands at the centre of the trunk and clocks at 104 ps
 register comes 90.2 ps earlier at SS. The clock wire fell by a fifth, most
 of it on M5 and M6, where the stock tree ran its H-tree. The scan chains
 visit their clusters from the latest clock to the earliest, and the scan-hop
-hold buffers fell from 1,784 to 530.
+hold buffers fell from 1,784 to 524.
 
 What missed
 -----------
@@ -112,8 +113,8 @@ groups. A register and its neighbour in a pipeline then often sit under two
 copies on different clusters, and the sizing evens out only the means of
 the groups at SS, within about 20 ps, while the spread inside a column stays
 at 40 to 70 ps. The hold repair pays for it inside the lanes (1,403 to
-3,261 buffers), on the SRAM inputs (83 to 589, with the 8 ps of extra margin
-that the routing stage now gives them) and at the outputs (13 to 94). The
+3,248 buffers), on the SRAM inputs (83 to 905, with the extra margin that
+the routing stage now gives them) and at the outputs (13 to 86). The
 skew at FF is larger than at SS (81.8 against 75.0 ps), because the
 extremes are single groups whose lead or lag the sizing, done at SS, could
 not close at either corner.
@@ -201,7 +202,11 @@ hook-up had put at the trunk's centre, each driving a wire across up to
 half the strip: the walk up the tree had climbed to the centre because each
 of the eight levels below is a large step in time. The walk now ends at the
 spines, and a spine or a far net feeds a macro through a tap at its pin
-nearest the macro (6b8a98d). The tables above are of that build.
+nearest the macro (6b8a98d). The release run of bf2a031 then read another
+SRAM input 1.3 ps short of hold, and that of 69cdd6a one pin over its slew
+limit (hold20807/A, 335.5 ps against 320 ps at SS): the repair on the
+extracted routes now reads 30 ps of hold uncertainty at the SRAM clock pins
+(69cdd6a) and keeps 10% of each slew limit in hand (a6804fa).
 
 Loop slack
 ----------

@@ -1,5 +1,71 @@
-ECO drill on release 1.3
-========================
+ECO drill
+=========
+
+On release 1.4
+--------------
+
+The drill was built again with ``make eco ECO=eco/drill`` on the layouts of
+release 1.4 (the builds of ``69cdd6a`` and ``a6804fa``), whose clock stage
+copies spread bank gates into 2,557 gates of compact groups. The first try,
+on the build of ``5320f10``, stopped in the patch derivation:
+
+.. code-block:: text
+
+   eco_patch: ERROR: 3134 key points have no twin, first clock gate of 16 registers
+   (u_streamer.rpt_data[0]$_DFFE_PP_...); a changed clock gating or macro is not supported
+
+The patch now names a bank gate and its copies (``NAME_copyN``) by the union
+of the registers behind them, with the original's enable (``27cb576``), and
+two new tests of ``make eco-tests`` cover a copy and a copy without its
+original. On the release 1.4 layout the drill then gave the same patch as
+on release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 base
+     - Release 1.4 base
+   * - Changed key points, of all
+     - 55 of 26,316
+     - 55 of 26,316
+   * - Spares used, farthest
+     - 46 gates and 1 flop, 34.8 um
+     - 46 gates and 1 flop, 34.8 um
+   * - Edits, nets touched
+     - 471, 108
+     - 471, 108
+   * - Old wire removed
+     - 782.5 um
+     - 757.1 um
+   * - Cells added, removed, moved or resized
+     - none
+     - none (419,294 cells on ``a6804fa``, 419,304 on ``69cdd6a``)
+   * - Self-check, drill bench
+     - PASS, DRILL BENCH PASS
+     - PASS on 2,048 fresh patterns, DRILL BENCH PASS on both (28 s and
+       21 s)
+
+Its variant sign-off (``signoff/chebec_cbf_eco_drill.toml``,
+``--only logic,timing,layout,decks``, started at about 18:34 beside the release
+run) passed size, structure, placement, grid, crossings and equiv before it
+was stopped at 18:44: with the release run and the landing checks beside it
+the machine had 4 GB of memory left, and the release run came first. The
+timing, layout and decks checks of the drill on the 1.4 base were not run.
+A run of the frozen, placement and goals checks (``--only
+frozen,placement,goals``, 18:49, 306 s) passed frozen (9 of 9) and
+placement, and the goals of no cell added, removed, resized or moved, with
+110 nets rerouted. Its verdict is FAIL, because the locked
+``lane_cycles_per_tone`` goal rests on the locked bench, which a drill
+cannot run, as on release 1.3. Both sign-off runs of the drill were made on
+the layout of ``69cdd6a``, which differs from that of ``a6804fa`` only in
+the routing stage's slew margin. No sign-off of the drill has run on the
+layout of ``a6804fa``.
+The sections below are those of the drill on release 1.3.
+
+On release 1.3
+--------------
+
 
 The drill in ``eco/drill/`` proves the metal-only ECO path on the routed
 database of release 1.3. It rounds the SU 4/2 psi of both lanes to the
@@ -19,7 +85,7 @@ again. The third build was signed off as the variant
 ``signoff/chebec_cbf_eco_drill.toml``.
 
 Patch
------
+~~~~~
 
 The patch derivation compared 26,316 key points of the routed netlist and
 the netlist of the changed RTL. It found 55 changed: 26 ``psi_indices``
@@ -58,7 +124,7 @@ The self-check applied the 471 edits to the base netlist and found all key
 points equal to the new netlist over 2,048 fresh random words.
 
 Spares used and left
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Each group is counted with the region of the changed register nearest to
 it. The region's groups are those within 40 um of its changed registers,
@@ -97,7 +163,7 @@ AOI21 and two OAI21 a group, these run out first, and the mapping leaves one
 gate to drive up to 13 register inputs across a lane.
 
 Wires
------
+~~~~~
 
 The edits touched 108 nets: 47 new ones, the nets of the cut, the D pins of
 the changed registers and the spares' tie nets. Their old wire (782.5 um)
@@ -135,7 +201,7 @@ which these lengths leave out. No cell was added, removed, moved or resized,
 as the stage checked on the database.
 
 Timing
-------
+~~~~~~
 
 .. list-table:: Flow timing, extracted, functional mode
    :header-rows: 1
@@ -161,7 +227,7 @@ and six spares to a spare inverter that drives 13 ``psi_indices`` registers
 (104 ps for that inverter alone). Timing needed no repair, so none was made.
 
 Run time
---------
+~~~~~~~~
 
 ``make eco`` took about three minutes at 06:58, with four threads and a
 sign-off run beside it: synthesis of the changed RTL 36 s (its first run at
@@ -172,7 +238,7 @@ synthesis included, took 2 min 13 s of wall time with four threads beside a
 sign-off run and a CI run.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/chebec_cbf_eco_drill.toml --only logic,timing,layout,decks``
 ran on the third build from 13:05 to 14:43, four checks at a time, beside a
@@ -252,7 +318,7 @@ reference stands between the layout and synthesis only, where it changes
 one instance name.
 
 Bench
------
+~~~~~
 
 ``eco/drill/bench.sh build/eco/drill/flow/6_final.v`` ran the routed netlist
 of the drill in the top-level testbench against the drill model on six
@@ -267,7 +333,7 @@ because the spare stage skipped pins of signal type CLOCK. The stage was
 mended and the release rebuilt before this run.
 
 What limited it
----------------
+~~~~~~~~~~~~~~~
 
 - The AOI21 and OAI21 spares run out first (two of each a group). A larger
   patch would take them from groups further away.
