@@ -326,6 +326,51 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - 0
      - 102,702
      - :doc:`clock_tree`
+   * - 16:54, ``signoff --record --only timing,layout`` on 5320f10
+     - variant of sign-off
+     - +21.2
+     - 0
+     - +5.8
+     - 7
+     - 0
+     - 102,702
+     - :doc:`clock_tree`
+   * - 17:38, SRAM clocks fed from the spines, SRAM hold margin 16 ps (6b8a98d)
+     - routed
+     - +18.5
+     - 0
+     - +6.4
+     - 6
+     - 0
+     - 102,680
+     - :doc:`clock_tree`
+   * - 17:50, release run of bf2a031, stopped at 18:25 after a hold miss of 1.3 ps at an SRAM input
+     - sign-off
+     - +18.5
+     - 0
+     - +6.4
+     - 6
+     - 0
+     - 102,680
+     - :doc:`clock_tree`
+   * - 18:26, SRAM hold margin 30 ps on the extracted routes (69cdd6a); its release run passed slack and was stopped at 19:02 after one pin 15.5 ps over its slew limit
+     - sign-off
+     - +18.5
+     - 0
+     - +6.4
+     - 6
+     - 0
+     - 103,049
+     - :doc:`clock_tree`
+   * - 19:02, slew margin of 10% on the extracted routes (a6804fa), release run: SIGNOFF PASS, 30 passed
+     - sign-off
+     - +18.5
+     - 0
+     - +6.4
+     - 6
+     - 0
+     - 103,056
+     - ``doc/release.rst``
 
 The lane count comes from :doc:`trial_synthesis`.
 
