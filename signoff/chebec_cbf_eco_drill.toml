@@ -1,4 +1,4 @@
-# Sign-off configuration of the ECO drill on release 1.3
+# Sign-off configuration of the ECO drill on release 1.4
 # The drill changes the function, so the design is the patched copy of the
 # RTL that make eco writes, and the locked testbench does not apply.
 include = "signoff/chebec_cbf.limits.toml"
@@ -42,7 +42,7 @@ reason = "scan flops are swapped after the floorplan and chained after global pl
 start = "build/flow/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["M8", "M9", "V7", "V8"]
-reason = "the drill is a metal-only ECO on the routed database of release 1.3"
+reason = "the drill is a metal-only ECO on the routed database of release 1.4"
 
 # The drill's own targets: spares and wires only
 [[goal]]

@@ -2,7 +2,7 @@ ECO drill
 =========
 
 The drill exercises the metal-only ECO stage (``make eco ECO=eco/drill``) on
-release 1.3. It is an exercise of the ECO path and is not meant for a
+release 1.4. It is an exercise of the ECO path and is not meant for a
 release. It makes a small late change in three regions that lie far
 apart on the die, lane 1 and lane 0 under the channel buffer and the streamer
 beside the report pins, and it adds one register, so that the stage has to
