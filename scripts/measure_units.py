@@ -20,9 +20,9 @@ form (section, row, column, value). Progress goes to stderr.
 
 --no-power reads no power table, for a layout run that has had no sign-off.
 It prints the sections that need no power with their power columns left out:
-the cells and area by unit, the clock tree by gate, the layout-added cells,
-the added buffers by path class, master and net, the totals that are counts
-or area, and the notes. The sign-off classes are not printed, and --power and
+the cells and area by unit, the clock tree by gate, level and role, the
+layout-added cells, the added buffers by path class, master and net, the
+totals that are counts or area, and the notes. The sign-off classes are not printed, and --power and
 --limits are refused with it.
 
 Cells:
@@ -1007,6 +1007,74 @@ def measure(args):
     out.append("")
     out.append(rst_table(["clock", "cells", "area um2", "sinks"] +
                          (["dynamic mW", "leakage mW"] if with_power else []), rows))
+    out.append("")
+
+    # Clock tree by level and by role
+    level_memo = {}
+
+    def level(node):
+        # Clock cells from the clock pin down to this one, this one included
+        if node in level_memo:
+            if level_memo[node] is None:
+                fail(f"clock loop through {design.names[node]}")
+            return level_memo[node]
+        level_memo[node] = None
+        above = [design.net_driver[net][0] for net, _ in design.inputs.get(node, [])
+                 if design.net_driver[net] and design.net_driver[net][0] < count
+                 and design.net_driver[net][0] in design.clock]
+        level_memo[node] = 1 + max((level(driver) for driver in above), default=0)
+        return level_memo[node]
+
+    def role(node):
+        name = design.names[node]
+        if design.kinds[node] == "clock gate":
+            if "." in name:
+                return "unit gate"
+            return "bank gate copy" if "_copy" in name else "bank gate"
+        for prefix, text in (("clkbuf_trunk_", "trunk"), ("clkbuf_cluster_", "cluster"),
+                             ("clkbuf_leaf_", "leaf"), ("clkbuf_delay_", "delay"), ("clkbuf_macro", "macro feed")):
+            if name.startswith(prefix):
+                return text
+        return "other clock buffer"
+
+    def group_rows(section, keyed, key_name):
+        rows = []
+        for key in sorted(keyed):
+            nodes = keyed[key]
+            masters = collections.Counter(master_base(design.masters[node]) for node in nodes)
+            common = ", ".join(f"{master} {number}" for master, number in
+                               sorted(masters.items(), key=lambda item: (-item[1], item[0]))[:3])
+            loads = sum(1 for node in nodes for net in design.outputs.get(node, []) for _ in design.net_loads[net])
+            values = [len(nodes), math.fsum(area[node] for node in nodes), loads]
+            row = [key if isinstance(key, str) else str(key), values[0], um2(values[1]), values[2]]
+            if with_power:
+                values += [math.fsum(dynamic[node] for node in nodes), math.fsum(leakage[node] for node in nodes)]
+                row += [mw(values[3]), mw(values[4])]
+            rows.append(row + [common])
+            for column, value in zip(["cells", "area um2", "load pins", "dynamic mW", "leakage mW"], values):
+                record(section, key, column, value)
+        return rst_table([key_name, "cells", "area um2", "load pins"] +
+                         (["dynamic mW", "leakage mW"] if with_power else []) + ["masters"], rows)
+
+    by_level = collections.defaultdict(list)
+    by_role = collections.defaultdict(list)
+    for node in design.clock:
+        by_level[level(node)].append(node)
+        by_role[role(node)].append(node)
+    out += ["Clock tree by level", "-------------------", ""]
+    out.append("A clock cell's level is the number of clock cells from the clock pin down to it, itself "
+               "included, along its deepest clock input. Load pins are the pins on the nets that the cells "
+               "drive; the dynamic power of a cell includes the switching of its output nets.")
+    out.append("")
+    out.append(group_rows("clock level", by_level, "level"))
+    out.append("")
+    out += ["Clock tree by role", "------------------", ""]
+    out.append("Roles by the clock stage's names: clkbuf_trunk_* (feeders, centre buffers, spines and taps), "
+               "clkbuf_cluster_*, clkbuf_leaf_*, clkbuf_delay_* and clkbuf_macro*. Clock gates are unit gates "
+               "(hierarchical names), bank gates of synthesis (clockgate$_N) and their copies (_copyN). Any other "
+               "clock cell, such as the tree builder's, is an other clock buffer.")
+    out.append("")
+    out.append(group_rows("clock role", by_role, "role"))
     out.append("")
 
     # Layout-added cells
