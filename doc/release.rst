@@ -194,9 +194,13 @@ sign-off limit (``runs/clock_tree.rst``):
 - Hold buffers 6,272 against 3,000, of which 524 on scan hops against 400.
   Most of the rise is inside the lanes (3,248) and on the SRAM inputs
   (905), which the routing stage now gives 22 ps of extra margin.
-- Clock-tree power 13.22 mW at TT on the workload against 8.36 mW: the
-  trunk's BUFx24 cells on wires of twice the width, the HB delay cells and
-  the 1,754 bank gate copies, each of which takes the clock on every cycle.
+- Clock-tree power 13.22 mW at TT on the workload against 8.36 mW. Every
+  bank gate is a leaf driver (2,557 with the 1,754 copies), so all tree
+  buffers stand above the bank gates, where release 1.3 had 2,071 of its
+  buffers below them. By ``make measure`` on the release run's power
+  table, the 396 cluster buffers take 6.09 mW, the leaf buffers 2.98 mW,
+  the gates and copies 2.07 mW, the trunk 1.40 mW and the HB delay cells
+  0.13 mW.
 - Hold at FF +4.9 ps, 5.8 ps below release 1.3's +10.7 ps, on a scan hop
   from ingest into lane 1 across 86 ps of skew; and the worst loop slack
   +20.7 ps, 0.1 ps below release 1.3's +20.8 ps.

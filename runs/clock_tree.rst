@@ -42,6 +42,9 @@ documentation.
    * - Hold buffers (scan hops)
      - 4,648 (1,784)
      - 6,272 (524)
+   * - Clock-tree power, TT workload (sign-off's power table)
+     - 8.37 mW
+     - 13.22 mW
 
 Arrivals by unit and gate, at SS (mean, spread):
 
@@ -118,6 +121,72 @@ the routing stage now gives them) and at the outputs (13 to 86). The
 skew at FF is larger than at SS (81.8 against 75.0 ps), because the
 extremes are single groups whose lead or lag the sizing, done at SS, could
 not close at either corner.
+
+Clock power
+-----------
+
+``make measure`` splits the clock-tree power of the sign-off's power table
+(TT, extracted, the workload's activity) by the role and the level of each
+clock cell. It was run on the release layouts of 1.3 and 1.4 with their
+release runs' tables; the totals equal the sign-off's clock figures, 8.37
+and 13.22 mW. Dynamic power of a cell includes the switching of the nets
+that it drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role (1.4)
+     - Cells
+     - Load pins
+     - mW
+   * - Trunk: feeders, centre buffers, spines, taps
+     - 69
+     - 481
+     - 1.40
+   * - Cluster buffers
+     - 396
+     - 2,999
+     - 6.09
+   * - Leaf buffers
+     - 442
+     - 3,737
+     - 2.98
+   * - Bank gates, bank gate copies
+     - 803, 1,754
+     - 7,649, 11,160
+     - 0.79, 1.28
+   * - Macro feeds, delay cells, unit gates
+     - 31, 74, 3
+     - 31, 75, 3
+     - 0.53, 0.13, 0.01
+
+By the nearest gate above each cell (``make measure``, clock tree by gate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the tree
+     - Release 1.3
+     - Release 1.4
+   * - Ungated, and below a unit gate only
+     - 849 cells, 6.54 mW
+     - 1,015 cells, 11.14 mW
+   * - Below a bank gate, the gates included
+     - 2,874 cells, 1.82 mW
+     - 2,557 cells, 2.06 mW
+
+The trunk and the delay cells are a small part. What costs is where the
+bank gates stand. In release 1.3 the stock builder put the 803 bank gates
+high in their branches (they drove 875 pins), and 2,071 of its buffers sat
+below them, where the clock runs only while the bank is enabled. In release
+1.4 every bank gate is a leaf driver, and its copies bring them to 2,557,
+so every buffer of the tree stands above the bank gates and runs whenever
+its unit gate is open: the 396 cluster buffers,
+291 of them BUFx12 or larger after the sizing, drive the clock pins of 2,999
+leaf drivers. The HB delay cells take 0.13 mW, and the trunk with its
+wider wires 1.40 mW. A tree that meets the aim needs the gates above their
+leaf buffers again, or far fewer copies with smaller cluster cells; no such
+tree has been built.
 
 Trials
 ------

@@ -108,8 +108,11 @@ Aims of the clock work that release 1.4 missed (none is a sign-off limit):
   kit's figures is 319.2 ps under both gates and 254.0 ps ungated.
 - Hold buffers 6,272 against 3,000 (scan hops 524 against 400), most of the
   rise inside the lanes and on the SRAM inputs.
-- Clock-tree power 13.22 mW against 8.36 mW: the trunk's BUFx24 cells on
-  wires of twice the width, the HB delay cells and the bank gate copies.
+- Clock-tree power 13.22 mW against 8.36 mW. Every bank gate is now a leaf
+  driver (2,557 with the copies), so all tree buffers stand above the bank
+  gates: the cluster buffers alone take 6.09 mW, the trunk 1.40 mW and the
+  delay cells 0.13 mW ([runs/clock_tree.rst](runs/clock_tree.rst), Clock
+  power).
 - Hold at FF +4.9 ps, 5.8 ps below release 1.3's +10.7 ps (a scan hop from
   ingest into lane 1 across 86 ps of skew), and the worst loop slack +20.7
   ps against +20.8 ps.
