@@ -188,6 +188,66 @@ wider wires 1.40 mW. A tree that meets the aim needs the gates above their
 leaf buffers again, or far fewer copies with smaller cluster cells; no such
 tree has been built.
 
+Area and power, release 1.3 against 1.4
+---------------------------------------
+
+``make measure-compare`` on the routed DEF and the sign-off power table of
+each release run (1.3: the release run of 8179725, 1.4: the release run of
+a6804fa). Power is at TT on the workload, dynamic unless named otherwise,
+and leaves out the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Change
+   * - Standard cells
+     - 101,318
+     - 103,056
+     - +1.7%
+   * - Standard-cell area
+     - 16,460.1 um2
+     - 16,895.7 um2
+     - +2.6%
+   * - Registers
+     - 22,546
+     - 22,546
+     - 0
+   * - Clock tree cells
+     - 3,723
+     - 3,572
+     - -4.1%
+   * - Clock tree area
+     - 663.0 um2
+     - 944.2 um2
+     - +42.4%
+   * - Clock tree power
+     - 8.36 mW
+     - 13.21 mW
+     - +58.0%
+   * - Register power
+     - 11.01 mW
+     - 11.02 mW
+     - +0.1%
+   * - Combinational power
+     - 9.66 mW
+     - 9.62 mW
+     - -0.4%
+   * - Standard-cell leakage
+     - 0.21 mW
+     - 0.20 mW
+     - -3.3%
+   * - Power outside the macros
+     - 29.24 mW
+     - 34.06 mW
+     - +16.5%
+
+The units' own power moved by 0.02 mW at most; the rise is the clock
+tree's. 1,624 of the 1,738 more cells are hold buffers, and the clock tree
+has 151 cells fewer.
+
 Trials
 ------
 
