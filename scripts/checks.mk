@@ -11,7 +11,7 @@ CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/chebec_cbf.v
 CHECK_ROUTED_NETLIST := $(CHECKS)/routed/chebec_cbf.v
 EQUIV_NETLIST ?= $(CHECK_ROUTED_NETLIST)
 
-.PHONY: checks scan-sim reset-sim slvt loop-slack clock-tree clock-floor equiv measure measure-buffers measure-compare
+.PHONY: checks scan-sim reset-sim slvt loop-slack clock-tree clock-floor clock-power equiv measure measure-buffers measure-compare
 
 checks: scan-sim reset-sim slvt loop-slack clock-tree equiv
 
@@ -50,15 +50,31 @@ equiv: $(EQUIV_NETLIST) $(RTL)
 	tools/equiv.sh $< $(CHECKS)/equiv
 
 # Clock arrival by register group at both corners, extracted
+# CLOCK_TREE_PLACEMENT=1 with CHECK_ROUTED_DB=build/flow/4_cts.odb reads a
+# clock stage's database on placement estimates instead.
+CLOCK_TREE_PLACEMENT ?= 0
 clock-tree: $(CHECK_ROUTED_DB) constraints/chebec_cbf_func.sdc
 	@mkdir -p $(CHECKS)
 	@for corner in slow fast; do \
 	  log=$(CHECKS)/clock_tree_$$corner.log; \
-	  CHECK_DB=$< CHECK_SDC=constraints/chebec_cbf_func.sdc CHECK_CORNER=$$corner CHECK_SINKS=$(CHECKS)/clock_sinks_$$corner.tsv LANES=$(LANES) \
+	  CHECK_DB=$< CHECK_SDC=constraints/chebec_cbf_func.sdc CHECK_CORNER=$$corner CHECK_SINKS=$(CHECKS)/clock_sinks_$$corner.tsv LANES=$(LANES) CHECK_PLACEMENT=$(CLOCK_TREE_PLACEMENT) \
 	    $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $$log 2>&1; status=$$?; \
 	  grep -E "^(database|corner|tree|extracting|skew|group|unit|port|gate|macro|registers|CLOCK)" $$log; \
 	  [ $$status -eq 0 ] && grep -q "^CLOCK TREE PASS" $$log || { echo "clock-tree: $$corner corner failed (exit $$status), see $$log"; exit 1; }; \
 	done
+
+# Clock-tree power at TT on the workload's activity, of any stage's database
+# Without CLOCK_POWER_SPEF the wires are the placement estimate, so a clock
+# stage can be judged before routing.
+CLOCK_POWER_DB ?= $(FLOW_BUILD)/4_cts.odb
+CLOCK_POWER_ACTIVITY ?= $(BUILD)/signoff/chebec_cbf/activity/activity.tcl
+CLOCK_POWER_SPEF ?=
+clock-power: constraints/chebec_cbf_func.sdc
+	@mkdir -p $(CHECKS)
+	@CHECK_DB=$(CLOCK_POWER_DB) CHECK_SDC=constraints/chebec_cbf_func.sdc CHECK_ACTIVITY=$(CLOCK_POWER_ACTIVITY) CHECK_SPEF=$(CLOCK_POWER_SPEF) \
+	  $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_power.tcl > $(CHECKS)/clock_power.log 2>&1; status=$$?; \
+	  grep -E "^(database|parasitics|activity|role|clock tree|CLOCK)" $(CHECKS)/clock_power.log; \
+	  [ $$status -eq 0 ] && grep -q "^CLOCK POWER PASS" $(CHECKS)/clock_power.log || { echo "clock-power: failed (exit $$status), see $(CHECKS)/clock_power.log"; exit 1; }
 
 # Floor of the clock insertion delay at SS, from the kit's tables
 clock-floor: scripts/clock_floor.py constraints/chebec_cbf_func.sdc

@@ -113,13 +113,22 @@ foreach pin [concat $registers $macros] {
   if {$level($pin) == 0} { lappend flat $pin }
 }
 if {[llength $flat]} { fail "no clock tree: [llength $flat] sinks hang on the port net of $clock_port" }
-if {[llength $unrouted]} { fail "[llength $unrouted] clock nets not routed ([lrange $unrouted 0 2])" }
+# CHECK_PLACEMENT=1 reads the wires as placement estimates instead, so that
+# a clock stage's database can be judged before routing; its figures are
+# then no routed figures and the log says so.
+set placement [expr {[info exists ::env(CHECK_PLACEMENT)] && $::env(CHECK_PLACEMENT) eq "1"}]
+if {[llength $unrouted] && !$placement} { fail "[llength $unrouted] clock nets not routed ([lrange $unrouted 0 2])" }
 
 # Extract the routed wires
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/via_resistance.tcl
-puts "extracting $::env(CHECK_DB)"
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+if {$placement} {
+  puts "extracting none: placement estimates of $::env(CHECK_DB)"
+  estimate_parasitics -placement
+} else {
+  puts "extracting $::env(CHECK_DB)"
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 
 # Read the arrival at each sink
 # A pin whose arrival is not a finite time was not reached by the clock, so

@@ -140,12 +140,13 @@ signs the block off.
 | `make flow` | Synthesis, floorplan, placement, clock tree, routing and GDS, each stage redone only when the content of its inputs changes (357 s from an empty folder in the same dry run) |
 | `make signoff` | Builds everything that is out of date, runs the project's own checks and the whole sign-off, four checks at a time; `SIGNOFF_ARGS=--record` or `--release` are passed on |
 | `make checks` | Scan shift, four-state reset, SLVT share, loop slack, clock tree and equivalence |
-| `make measure` | Standard-cell area, registers and power by unit, and the added buffers by path class, from the routed DEF and sign-off's power table |
+| `make measure` | Standard-cell area, registers and power by unit, the clock tree by gate, level and role, and the added buffers by path class, from the routed DEF and sign-off's power table |
 | `make measure-compare MEASURE_BEFORE=CSV` | The same beside the table of an earlier layout |
 | `make views` | The hand-off views after `make signoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC per mode and corner, each read again in a fresh session and compared with the abstract and models committed in `views/` |
 | `make eco ECO=eco/NAME` | Metal-only ECO: applies `eco/NAME/rtl.patch` to a copy of the sources, derives the gate-level patch against the routed database, rewires the nearest free spares and routes the touched nets in `build/eco/NAME` (`make eco-report` times it, `make eco-tests` tests the patch derivation) |
 | `eco/drill/bench.sh NETLIST` | The ECO drill's bench of a netlist against the drill model |
 | `make doc/images/chebec_cbf_units.png` | The picture above, from the final DEF |
+| `make clock-power CLOCK_POWER_DB=ODB` | Clock-tree power at TT of any stage's database on a sign-off run's activity table, by role; placement estimates unless `CLOCK_POWER_SPEF` is given |
 | `make doc/images/chebec_cbf_clock.png` | The clock tree picture, from the final DEF and `make clock-tree`'s sink file |
 | `make clock-floor` | The floor of the clock insertion delay at SS, from the kit's Liberty and layer RC |
 | `make measure-buffers` | The added buffers by path class of a routed DEF, without a power table |
