@@ -185,8 +185,61 @@ its unit gate is open: the 396 cluster buffers,
 291 of them BUFx12 or larger after the sizing, drive the clock pins of 2,999
 leaf drivers. The HB delay cells take 0.13 mW, and the trunk with its
 wider wires 1.40 mW. A tree that meets the aim needs the gates above their
-leaf buffers again, or far fewer copies with smaller cluster cells; no such
-tree has been built.
+leaf buffers again, or far fewer copies with smaller cluster cells.
+
+Clock power trials
+~~~~~~~~~~~~~~~~~~
+
+Three variants of the clock stage aimed at the power, each run on the
+release 1.4 placement (the build of a6804fa, ``make cts`` at 6 threads) and
+read on the clock stage's database with placement estimates: ``make
+clock-power`` on the release run's activity table, and ``make clock-tree``
+with ``CLOCK_TREE_PLACEMENT=1``. ``make clock-power`` read 13.21 mW on the
+routed release database with the sign-off's TT parasitics, against the
+sign-off's 13.22 mW; on the clock stage's database the same tree reads
+13.46 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Clock stage
+     - Clock power
+     - Registers at SS (skew)
+     - Registers at FF (skew)
+   * - Release 1.4
+     - 13.46 mW
+     - 351.1 to 408.4 ps (57.2)
+     - 213.1 to 269.0 ps (55.9)
+   * - 1: one bank gate copy per tap column, hung on the tap, over leaf
+       buffers of its compact groups (653 copies, 1,717 gated leaf
+       buffers)
+     - 12.35 mW
+     - 366.8 to 443.7 ps (77.0)
+     - 222.1 to 300.1 ps (78.0)
+   * - 2: cluster buffers from BUFx6f in place of BUFx12, taps BUFx6f and
+       BUFx12 in place of BUFx8 and BUFx16f
+     - 12.49 mW
+     - 349.4 to 446.7 ps (97.3)
+     - 210.9 to 268.7 ps (57.9)
+   * - 3: both
+     - 11.77 mW
+     - 346.1 to 435.7 ps (89.6)
+     - 209.5 to 289.9 ps (80.4)
+
+None comes near 8.36 mW, and each adds 20 to 40 ps of skew at SS. In the first,
+the 703 gates over leaf buffers hang on the taps beside the cluster
+buffers, and the taps' load took 94 more tap buffers (3.16 mW on the trunk
+against 1.40). An ICGx5 cannot drive its leaf buffers as fast as a sized
+cluster buffer: the latest group at the cluster level came at 463.0 ps
+against 417.9 ps, and the stage added 423 delay cells to even out the
+rest. In the second, the three sizing rounds made 391 steps up on cluster
+buffers that came late, and the cluster level fell only from 6.13 to
+5.18 mW. The 442 leaf buffers of the ungated registers and of those under
+the unit gates run on every cycle and take 3.0 to 3.3 mW in the release
+and in the second trial. The release 1.3 tree reached 8.37 mW with smaller
+buffers and 90 ps more insertion delay. None of the trials was kept or
+routed.
 
 Area and power, release 1.3 against 1.4
 ---------------------------------------
