@@ -59,7 +59,7 @@ clock-tree: $(CHECK_ROUTED_DB) constraints/chebec_cbf_func.sdc
 	  log=$(CHECKS)/clock_tree_$$corner.log; \
 	  CHECK_DB=$< CHECK_SDC=constraints/chebec_cbf_func.sdc CHECK_CORNER=$$corner CHECK_SINKS=$(CHECKS)/clock_sinks_$$corner.tsv LANES=$(LANES) CHECK_PLACEMENT=$(CLOCK_TREE_PLACEMENT) \
 	    $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $$log 2>&1; status=$$?; \
-	  grep -E "^(database|corner|tree|extracting|skew|group|unit|port|gate|macro|registers|CLOCK)" $$log; \
+	  grep -E "^(database|corner|tree|extracting|skew|group|unit|port|gate|macro|branch|registers|CLOCK)" $$log; \
 	  [ $$status -eq 0 ] && grep -q "^CLOCK TREE PASS" $$log || { echo "clock-tree: $$corner corner failed (exit $$status), see $$log"; exit 1; }; \
 	done
 

@@ -58,7 +58,7 @@ if {$root_bterm eq "NULL" || [$root_bterm getNet] eq "NULL"} { fail "clock port 
 # Buffers, inverters and the register bank gates of synthesis pass the walk
 # on, a unit clock gate starts a subtree of its own, and every other load is
 # a sink that must be a register or macro.
-set queue [list [list [$root_bterm getNet] 0 ""]]
+set queue [list [list [$root_bterm getNet] 0 "" {}]]
 set tree_cells 0
 set unrouted {}
 set unknown {}
@@ -68,7 +68,7 @@ set gates {}
 set bank_gates {}
 set buffers {}
 while {[llength $queue]} {
-  lassign [lindex $queue 0] net levels gate
+  lassign [lindex $queue 0] net levels gate path
   set queue [lrange $queue 1 end]
   if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
   foreach iterm [$net getITerms] {
@@ -79,21 +79,23 @@ while {[llength $queue]} {
     set level($pin_name) $levels
     set box_of($pin_name) [$inst getBBox]
     set gate_of($pin_name) $gate
+    set path_of($pin_name) $path
+    set cell_name [string map {\\ ""} [$inst getName]]
     if {[$master isBlock]} {
       lappend macros $pin_name
     } elseif {[$master findMTerm GCLK] ne "NULL" && ![string match *u_clock_gate* [$inst getName]]} {
       lappend bank_gates [string map {\\ ""} [$inst getName]]/CLK
       incr tree_cells
-      lappend queue [list [[$inst findITerm GCLK] getNet] [expr {$levels + 1}] $gate]
+      lappend queue [list [[$inst findITerm GCLK] getNet] [expr {$levels + 1}] $gate [linsert $path 0 $cell_name]]
     } elseif {[$master findMTerm GCLK] ne "NULL"} {
       set gate_name [string map {\\ ""} [$inst getName]]
       lappend gates $gate_name
       incr tree_cells
-      lappend queue [list [[$inst findITerm GCLK] getNet] [expr {$levels + 1}] $gate_name]
+      lappend queue [list [[$inst findITerm GCLK] getNet] [expr {$levels + 1}] $gate_name [linsert $path 0 $cell_name]]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
       incr tree_cells
       lappend buffers $pin_name
-      lappend queue [list [[$inst findITerm Y] getNet] [expr {$levels + 1}] $gate]
+      lappend queue [list [[$inst findITerm Y] getNet] [expr {$levels + 1}] $gate [linsert $path 0 $cell_name]]
     } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
       lappend registers $pin_name
       set is_register($pin_name) 1
@@ -306,6 +308,43 @@ foreach pin [lsort -dictionary $macros] {
     [string map {.u_macro "" u_chanbuf. "" u_packer. "" u_streamer. ""} $macro] [dict get $arrival $pin] $level($pin) \
     [llength $captures] [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures] $capture \
     [expr {$capture - [dict get $arrival $pin]}]]
+}
+
+# Split the register spread by branch
+# Each register's tree cells are counted from the register up: its leaf
+# driver is ancestor 1, the cell that drives that one ancestor 2, and so on.
+# For each count, the registers are grouped by that ancestor, and the line
+# gives the share of the arrival variance that lies between the groups and
+# the range of the group means. The level where the share jumps is the one
+# whose cells part the registers.
+set register_count [llength $registers]
+set grand 0.0
+foreach pin $registers { set grand [expr {$grand + [dict get $arrival $pin]}] }
+set grand [expr {$grand / $register_count}]
+set total_variance 0.0
+foreach pin $registers { set total_variance [expr {$total_variance + ([dict get $arrival $pin] - $grand) ** 2}] }
+set total_variance [expr {$total_variance / $register_count}]
+for {set up 1} {$up <= 8} {incr up} {
+  set sums [dict create]
+  set counts [dict create]
+  foreach pin $registers {
+    set path $path_of($pin)
+    set ancestor [expr {[llength $path] >= $up ? [lindex $path $up-1] : "(port)"}]
+    dict incr counts $ancestor
+    if {![dict exists $sums $ancestor]} { dict set sums $ancestor 0.0 }
+    dict set sums $ancestor [expr {[dict get $sums $ancestor] + [dict get $arrival $pin]}]
+  }
+  set between 0.0
+  set means {}
+  dict for {ancestor sum} $sums {
+    set mean [expr {$sum / [dict get $counts $ancestor]}]
+    lappend means $mean
+    set between [expr {$between + [dict get $counts $ancestor] * ($mean - $grand) ** 2}]
+  }
+  set between [expr {$between / $register_count}]
+  puts [format "branch ancestor %d: %5d groups, %5.1f%% of the variance between them, group means %.1f to %.1f ps" \
+    $up [dict size $sums] [expr {$total_variance > 0 ? 100.0 * $between / $total_variance : 0.0}] \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
 # Sum up over all registers
