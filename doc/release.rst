@@ -184,10 +184,14 @@ The aims of the clock work that this release missed are none of them a
 sign-off limit (``runs/clock_tree.rst``):
 
 - Register skew 75.0 ps at SS and 81.8 ps at FF, against 40 and 25 ps, and
-  sign-off's clock skew 93.1 ps against 45 ps. Most bank gates of synthesis
-  clock registers spread along their datapath, and the copies of one gate
-  land on different clusters, so neighbouring registers see the spread
-  between clusters, which the sizing evens out at SS only on group means.
+  sign-off's clock skew 93.1 ps against 45 ps. The spread is set at the
+  taps, not by the bank gate copies: by ``make clock-tree``, 79.2% of the
+  variance at SS and 95.4% at FF lies between the 102 branches three cells
+  above the registers, and 11.5% and 2.6% below the cluster buffers.
+  Routing brought the clock to the taps 6 to 29 ps later than the clock
+  stage's placement estimate, and the HB delay cells that the stage put in
+  front of 22 taps and 45 clusters at SS lose more of their delay at FF
+  than buffers and wires do.
 - Latest register arrival 438.2 ps at SS against 430 ps. The floor that
   ``make clock-floor`` computes from the kit's figures is 319.2 ps under
   both gates and 254.0 ps ungated.

@@ -110,17 +110,60 @@ hold buffers fell from 1,784 to 524.
 What missed
 -----------
 
-The skew did not fall. Most bank gates of synthesis drive registers spread
-along their datapath, so the stage copies them into 2,557 gates of compact
-groups. A register and its neighbour in a pipeline then often sit under two
-copies on different clusters, and the sizing evens out only the means of
-the groups at SS, within about 20 ps, while the spread inside a column stays
-at 40 to 70 ps. The hold repair pays for it inside the lanes (1,403 to
-3,248 buffers), on the SRAM inputs (83 to 905, with the extra margin that
-the routing stage now gives them) and at the outputs (13 to 86). The
-skew at FF is larger than at SS (81.8 against 75.0 ps), because the
-extremes are single groups whose lead or lag the sizing, done at SS, could
-not close at either corner.
+The skew did not fall. ``make clock-tree`` splits the register spread by
+the tree cells above each register (branch lines: ancestor 1 is the leaf
+driver, 2 the cluster buffer, 3 the tap or a delay cell in front of the
+cluster) and gives the share of the arrival variance that lies between the
+groups of each ancestor. On the release layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Between the groups of
+     - SS, clock stage
+     - SS, routed
+     - FF, clock stage
+     - FF, routed
+   * - 403 cluster buffers and delay cells (ancestor 2)
+     - 76.9%
+     - 88.5%
+     - 93.8%
+     - 97.4%
+   * - 102 taps and delay cells (ancestor 3)
+     - 59.3%
+     - 79.2%
+     - 89.3%
+     - 95.4%
+   * - Their group means
+     - 368.9 to 408.3 ps
+     - 379.6 to 430.2 ps
+     - 223.1 to 263.7 ps
+     - 233.7 to 299.1 ps
+
+The clock stage columns are the clock stage's database on placement
+estimates (``CLOCK_TREE_PLACEMENT=1``). The leaf drivers and the copies of
+the bank gates add little: below the cluster buffers lie 11.5% of the
+variance at SS and 2.6% at FF. The spread is set at the taps, for two
+reasons. Routing brought the clock to the taps 6 to 29 ps later than the
+placement estimate at SS (tap inputs in the sink files of ``make
+clock-tree``): to those of lane 0 by 8 to 18 ps, to those of the core
+domain by 19 to 29 ps, most to the tap farthest from its spine buffer (core
+tap 8, 167 um away: +29.4 ps). And the stage balances at SS only: the HB
+delay cells in front of 22 taps and 45 clusters lose more of their delay at
+FF than buffers and wires do. The clock reaches the 22 taps behind delay
+cells at FF in 0.63 to 0.68 of its time at SS, and the 32 others in 0.68
+to 0.74, so at FF the delayed lane 0 and ingest taps come first and the far
+core taps last. That is also why the skew at FF (81.8 ps)
+is larger than at SS (75.0 ps). The tap level was evened out on estimates
+at one corner and is the place to balance again on the routes at both. The
+hold repair pays for the skew inside the lanes (1,403 to 3,248 buffers), on
+the SRAM inputs (83 to 905, with the extra margin that the routing stage
+now gives them) and at the outputs (13 to 86).
+
+A clock stage without the delay cells at the taps, leaving the evening out
+to the clusters, read 335.6 to 407.4 ps at SS (71.8 ps) and 203.6 to 269.6
+ps at FF (66.0 ps) on the same estimates, worse at both corners; it was not
+kept.
 
 Clock power
 -----------

@@ -100,10 +100,12 @@ Open, each listed in `signoff/pending` with its best figure and cause:
 Aims of the clock work that release 1.4 missed (none is a sign-off limit):
 
 - Register skew 75.0 ps at SS and 81.8 ps at FF against 40 and 25 ps, and
-  sign-off's clock skew 93.1 ps against 45 ps. Most
-  bank gates of synthesis clock registers spread along their datapath, and
-  their copies land on different clusters; the sizing evens out group means
-  at SS only.
+  sign-off's clock skew 93.1 ps against 45 ps. The spread is set at the
+  taps: 79% of the variance at SS and 95% at FF lies between the branches
+  three cells above the registers. Routing brought the clock to the taps 6
+  to 29 ps later than the clock stage's estimate, and the stage's delay
+  cells, chosen at SS, run faster at FF
+  ([runs/clock_tree.rst](runs/clock_tree.rst), What missed).
 - Latest register arrival 438.2 ps at SS against 430 ps; the floor from the
   kit's figures is 319.2 ps under both gates and 254.0 ps ungated.
 - Hold buffers 6,272 against 3,000 (scan hops 524 against 400), most of the
