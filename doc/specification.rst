@@ -318,7 +318,12 @@ The aims are measured on the routed and extracted database. ``make
 clock-tree`` reads each register's clock arrival at SS and FF, one corner a
 session, without derate. The sign-off reads its own clock skew, with the 5%
 derate. ``make measure-buffers`` counts the hold buffers by path class, and
-the sign-off's power table gives the clock-tree power at TT.
+the sign-off's power table gives the clock-tree power at TT. To judge a
+change to the clock stage before routing, ``make clock-tree`` with
+``CLOCK_TREE_PLACEMENT=1`` reads the clock stage's database on placement
+estimates, and ``make clock-power`` estimates the clock-tree power there on
+a sign-off run's activity; on the routed release 1.4 database with the
+sign-off's parasitics it reads 13.21 mW against the sign-off's 13.22 mW.
 
 .. list-table::
    :header-rows: 1
