@@ -64,7 +64,7 @@ that rest on the fakeram macros' typical-only views are estimates.
      - register skew 81.8 ps, insertion 224.1 to 305.9 ps
    * - Clock (sign-off)
      - skew 77.7 ps, latency 486 ps, port skew 30.4 ps, slew 33.1 ps
-     - skew 93.1 ps, latency 403 ps, port skew 37.6 ps, slew 56.6 ps
+     - skew 93.1 ps, latency 403 ps, port skew 37.6 ps (42.0 ps at FF), slew 56.6 ps
    * - Cells (sign-off's count)
      - 85,943 synthesized, 101,318 routed
      - 85,943 synthesized, 103,056 routed, 2,560 of them clock gates
@@ -209,6 +209,8 @@ sign-off limit (``runs/clock_tree.rst``):
   from ingest into lane 1 across 86 ps of skew; and the worst loop slack
   +20.7 ps, 0.1 ps below release 1.3's +20.8 ps.
 
-The drill's variant sign-off has not run on the release 1.4 layout
+The drill's variant sign-off on the release 1.4 layout passed its 22
+checks and its own goals; its verdict is FAIL only on the locked
+``lane_cycles_per_tone`` goal, which no drill can measure
 (``runs/eco_drill.rst``). The SRAM figures rest on typical-only fakeram
 views and are estimates.

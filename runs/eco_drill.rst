@@ -46,21 +46,66 @@ on release 1.3:
      - PASS on 2,048 fresh patterns, DRILL BENCH PASS on both (28 s and
        21 s)
 
-Its variant sign-off (``signoff/chebec_cbf_eco_drill.toml``,
-``--only logic,timing,layout,decks``, started at about 18:34 beside the release
-run) passed size, structure, placement, grid, crossings and equiv before it
-was stopped at 18:44: with the release run and the landing checks beside it
-the machine had 4 GB of memory left, and the release run came first. The
-timing, layout and decks checks of the drill on the 1.4 base were not run.
-A run of the frozen, placement and goals checks (``--only
-frozen,placement,goals``, 18:49, 306 s) passed frozen (9 of 9) and
-placement, and the goals of no cell added, removed, resized or moved, with
-110 nets rerouted. Its verdict is FAIL, because the locked
-``lane_cycles_per_tone`` goal rests on the locked bench, which a drill
-cannot run, as on release 1.3. Both sign-off runs of the drill were made on
-the layout of ``69cdd6a``, which differs from that of ``a6804fa`` only in
-the routing stage's slew margin. No sign-off of the drill has run on the
-layout of ``a6804fa``.
+Its variant sign-off ran on the release layout itself: the drill's build
+of ``a6804fa``, whose routed database and final DEF equal those of the
+release run bit for bit, with the configuration of ``0eb715b`` (the same
+checks; only its comments name release 1.4).
+``signoff run signoff/chebec_cbf_eco_drill.toml --only
+logic,timing,layout,decks,frozen,goals -j 8`` started at 21:32 and took 55
+minutes:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 120 s
+   PASS  structure    6 of 6 items passed, 158 s
+   PASS  placement    4 of 4 items passed, 165 s
+   PASS  crossings    2 of 2 items passed, 353 s
+   PASS  equiv        6 of 6 items passed, 557 s
+   PASS  frozen       9 of 9 items passed, 782 s
+   PASS  grid         7 of 7 items passed, 790 s
+   PASS  macros       15 of 15 items passed, 961 s
+   PASS  parasitics   3 of 3 items passed, 1066 s
+   PASS  electrical   13 of 13 items passed, 1066 s
+   PASS  slack        36 of 36 items passed, 1080 s
+   PASS  corners      11 of 11 items passed, 1081 s
+   PASS  lvs          7 of 7 items passed, 1135 s
+   PASS  power        3 of 3 items passed, 1614 s
+   PASS  ir           2 of 2 items passed, 1995 s
+   PASS  routing      6 of 6 items passed, 2150 s
+   PASS  exceptions   3 of 3 items passed, 3128 s
+   PASS  constrained  19 of 19 items passed, 3130 s
+   PASS  clocks       10 of 10 items passed, 3130 s
+   PASS  sdc          20 of 20 items passed, 3131 s
+   PASS  drc          3 of 3 items passed, 3260 s
+   PASS  rtl          7 of 7 items passed, 3286 s
+   ERROR goals        5 of 6 items passed, 0 s
+           error lane_cycles_per_tone: this run measured no figure bench_cycles_per_tone; ...
+           pass die_area_um2: 68721 (at most 68721)
+           pass cells_added: 0 (at most 0)
+           pass cells_removed: 0 (at most 0)
+           pass cells_resized: 0 (at most 0)
+           pass cells_moved: 0 (at most 0)
+   SIGNOFF FAIL chebec_cbf_eco_drill (not signed off): 22 passed; failed: goals; not applicable: antenna;
+   not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, faults, record
+
+All 22 checks of the logic, timing, layout and decks groups and ``frozen``
+passed, and so did the drill's own goals: no cell added, removed, resized or
+moved, and the die unchanged, with 110 nets rerouted. The one error is the
+locked ``lane_cycles_per_tone`` goal, which rests on the locked bench and
+errs in every drill run, as on release 1.3 (below); the function group was
+not run for the same reason, and the drill's own bench stands in for it.
+Against the release run, the drill read the same worst setup slack at SS
+(+22.8 ps, an SRAM write from ingest), hold at FF of +4.82 ps against
++4.86 ps, 125.0 mW with 13.22 mW in the clock tree, a VSS drop of 1.95%
+and 1.1488e6 um of wire against 1.1477e6 um.
+
+Earlier on 1.4, the same variant was run on the layout of ``69cdd6a``, which
+differs from the release only in the routing stage's slew margin: size,
+structure, placement, grid, crossings and equiv passed before the run was
+stopped at 18:44 for memory beside the release run, and a run of
+``--only frozen,placement,goals`` (18:49, 306 s) gave the same goals as
+above.
 The sections below are those of the drill on release 1.3.
 
 On release 1.3

@@ -29,8 +29,10 @@ on the run of `make signoff SIGNOFF_ARGS=--release` started at 19:02 in a
 clean checkout of commit `a6804fa`, which gave
 `SIGNOFF PASS chebec_cbf: 30 passed; not applicable: frozen, antenna, levels, faults`
 ([doc/release.rst](doc/release.rst)). The drill of the ECO stage was
-rebuilt on the new layout and its bench passed; its variant sign-off on
-this layout has not run ([runs/eco_drill.rst](runs/eco_drill.rst)). The
+rebuilt on the release layout: its bench passed, and its variant sign-off
+passed all 22 checks of the logic, timing, layout and decks groups and its
+own goals of no cell added, removed, resized or moved
+([runs/eco_drill.rst](runs/eco_drill.rst)). The
 abstract in `views/` is unchanged, and the timing models are renewed from
 the release layout.
 
@@ -62,7 +64,7 @@ Release 1.3 is the release run on `f99c86b`, release 1.4 the release run on
 | Full scan, 16 chains | 1,402 to 1,404 flops a chain, every bit shifted | same; ordered by clock cluster | `make scan-sim` |
 | No control output unknown after reset | met | met | `make reset-sim` |
 | Routed netlist equal to the RTL (scan_en = 0) | proved | proved, with the bank gate copies | `make equiv`, sign-off equiv and rtl |
-| Clock | register skew 75.8 ps at SS (37.1 ps at FF), insertion 452.6 to 528.4 ps at SS; sign-off skew 77.7 ps, latency 486 ps, port skew 30.4 ps (limit 45.0), slew 33.1 ps | register skew 75.0 ps at SS (81.8 ps at FF), insertion 363.2 to 438.2 ps at SS; sign-off skew 93.1 ps, latency 403 ps, port skew 37.6 ps (limit 45.0), slew 56.6 ps | `make clock-tree`, sign-off clocks |
+| Clock | register skew 75.8 ps at SS (37.1 ps at FF), insertion 452.6 to 528.4 ps at SS; sign-off skew 77.7 ps, latency 486 ps, port skew 30.4 ps at SS (limit 45.0), slew 33.1 ps | register skew 75.0 ps at SS (81.8 ps at FF), insertion 363.2 to 438.2 ps at SS; sign-off skew 93.1 ps, latency 403 ps, port skew 37.6 ps at SS and 42.0 ps at FF (limit 45.0), slew 56.6 ps | `make clock-tree`, sign-off clocks |
 | Router and DRC violations | 0, 0 beyond a stock block's (146 of 728 windows) | 0, 0 beyond a stock block's | sign-off routing, drc |
 | Global-route overflow | 12 gcell edges of one track | 6 gcell edges of one track (listed in `signoff/pending`) | flow route stage |
 | Coverage, mutants | 99.6% lines, 99.2% branches; 27 of 30 and 18 of 20 | 99.6% lines, 99.2% branches; 27 of 30 and 18 of 20 | sign-off coverage, mutants |
@@ -75,7 +77,8 @@ cluster. The latest register is clocked 90.2 ps earlier at SS, the unit
 gates stand at the trunk's centre at 104 ps, the clock wire fell from 83.2
 to 63.7 mm, and the hold buffers on scan hops fell from 1,784 to 524
 ([runs/clock_tree.rst](runs/clock_tree.rst)). The ECO stage takes the bank
-gate copies, and the drill's patch and bench pass on the new layout.
+gate copies, and the drill's patch, bench and variant sign-off pass on the
+release layout.
 Earlier rounds closed spare cells and the metal-only ECO stage (release
 1.3), area and power (release 1.2), the static drop on VSS, the worst setup
 path, the clock skew of the macro hook-up, the correlation of the flow's
@@ -118,8 +121,6 @@ Aims of the clock work that release 1.4 missed (none is a sign-off limit):
 - Hold at FF +4.9 ps, 5.8 ps below release 1.3's +10.7 ps (a scan hop from
   ingest into lane 1 across 86 ps of skew), and the worst loop slack +20.7
   ps against +20.8 ps.
-- The drill's variant sign-off on the release 1.4 layout has not run; its
-  patch and bench pass there ([runs/eco_drill.rst](runs/eco_drill.rst)).
 
 Also open:
 
