@@ -139,8 +139,8 @@ signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks, as continuous integration runs them: sign-off of the sources (lock, design, bench, coverage, mutants), the unit tests, the vectors against the model, the full-size flow through routing and GDS, early sign-off, the floorplan, closure and equivalence checks. It ends with `N passed, N failed` (23.3 minutes in a fresh folder with an empty HOME, dry run of commit `a6804fa` beside a sign-off run). |
-| `make flow` | Synthesis, floorplan, placement, clock tree, routing and GDS, each stage redone only when the content of its inputs changes (357 s from an empty folder in the same dry run) |
+| `make test` | The landing checks, as continuous integration runs them: sign-off of the sources (lock, design, bench, coverage, mutants), the unit tests, the vectors against the model, the full-size flow through routing and GDS, early sign-off, the floorplan, closure and equivalence checks. It ends with `N passed, N failed` (20.3 minutes in a fresh folder with an empty HOME, dry run of commit `602cde4` with the machine otherwise idle). |
+| `make flow` | Synthesis, floorplan, placement, clock tree, routing and GDS, each stage redone only when the content of its inputs changes (312 s from an empty folder in the same dry run) |
 | `make signoff` | Builds everything that is out of date, runs the project's own checks and the whole sign-off, four checks at a time; `SIGNOFF_ARGS=--record` or `--release` are passed on |
 | `make checks` | Scan shift, four-state reset, SLVT share, loop slack, clock tree and equivalence |
 | `make measure` | Standard-cell area, registers and power by unit, the clock tree by gate, level and role, and the added buffers by path class, from the routed DEF and sign-off's power table |
