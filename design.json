@@ -12,6 +12,7 @@
     "rtl/cbf_ingest.v",
     "rtl/cbf_lane.v",
     "rtl/cbf_lane_math.v",
+    "rtl/cbf_operand_scale.v",
     "rtl/cbf_packer.v",
     "rtl/cbf_phi_quantize.v",
     "rtl/cbf_prefix_adder.v",
@@ -24,6 +25,7 @@
     "rtl/cbf_rotate32.v",
     "rtl/cbf_rotation_follower.v",
     "rtl/cbf_round_shift.v",
+    "rtl/cbf_scale_back.v",
     "rtl/cbf_snr.v",
     "rtl/cbf_snr_stream.v",
     "rtl/cbf_sram_256x128.v",

@@ -8,6 +8,14 @@ ITERATIONS = 12
 # Operands enter at 2^15 per unit and are kept at 2^16 per unit
 INPUT_SHIFT = 1
 
+# A rotating vectoring shifts its operand left until the larger part reaches
+# bit 14, so that the shifts of the micro-rotations round at full precision.
+# The shift is taken from the parts as read, a negative part by its inverse
+# (its magnitude less one), so the larger part ends at or below 2^15, and a
+# vector of length 2^15 x sqrt(2) grows to 76,300 in the loop, which fits.
+# None leaves the operand at its register scale.
+OPERAND_MSB = 14
+
 # Angle unit is 2 pi / 2^18, so a quadrant is 2^16
 QUADRANT = 1 << (ANGLE_BITS - 2)
 
@@ -66,18 +74,36 @@ def quadrant_rotate(x, y, quadrant):
     return _wrap(-y), x
 
 
+def operand_shift(x, y):
+    """Left shift of the operand (x, y) as read, before the pre-rotation."""
+    if OPERAND_MSB is None:
+        return 0
+    either = (x if x >= 0 else ~x) | (y if y >= 0 else ~y)
+    return max(0, OPERAND_MSB + 1 - either.bit_length())
+
+
+def scale_back(value, shift):
+    """value / 2^shift, rounded to nearest with halves up."""
+    if shift == 0:
+        return value
+    return _wrap((value + (1 << (shift - 1))) >> shift)
+
+
 def vector(x, y, followers=()):
     """One vectoring of the loop with its follower pairs.
 
-    Returns dict(quadrant, residual, angle, x, followers, rotated, held).
+    Returns dict(quadrant, residual, angle, x, followers, shift, held).
     angle is the 18-bit angle in [0, 2 pi) before quantization. A pair with
     y = 0 after the quadrant pre-rotation (this includes the zero vector)
-    is held: no micro-rotation, no gain correction.
+    is held: no micro-rotation, no gain correction. A rotating vectoring
+    runs on the operand shifted left by operand_shift and scales its
+    magnitude back after the gain correction; the followers keep their scale.
     """
     if x == 0 and y == 0:
         return dict(quadrant=0, residual=0, angle=0, x=0,
-                    followers=list(followers), held=True)
+                    followers=list(followers), shift=0, held=True)
 
+    shift = operand_shift(x, y)
     quadrant = quadrant_of(x, y)
     x, y = quadrant_rotate(x, y, quadrant)
     pairs = [quadrant_rotate(a, b, quadrant) for a, b in followers]
@@ -85,8 +111,9 @@ def vector(x, y, followers=()):
     if y == 0:
         angle = quadrant * QUADRANT
         return dict(quadrant=quadrant, residual=0, angle=angle, x=x,
-                    followers=pairs, held=True)
+                    followers=pairs, shift=0, held=True)
 
+    x, y = x << shift, y << shift
     residual = 0
     for i in range(ITERATIONS):
         clockwise = y >= 0
@@ -104,10 +131,10 @@ def vector(x, y, followers=()):
     residual = min(max(residual, 0), QUADRANT - 1)
     angle = quadrant * QUADRANT + residual
     return dict(quadrant=quadrant, residual=residual, angle=angle,
-                x=gain_correct(x),
+                x=scale_back(gain_correct(x), shift),
                 followers=[(gain_correct(a), gain_correct(b))
                            for a, b in pairs],
-                held=False)
+                shift=shift, held=False)
 
 
 def phi_index(result, bits):

@@ -37,24 +37,27 @@ module cbf_angle_engine (
   wire quantize_cycle = busy & (cycle == 4'd13);
   wire write_cycle = busy & (cycle == 4'd14);
 
+  // The slot of the next cycle, from which the operand selects are decoded
+  // a cycle ahead
+  wire       next_slot_step = ~accept & ~handoff & busy & ~stall & (cycle == 4'd14);
+  wire [3:0] slot_next = (rst | accept) ? 4'd0 : next_slot_step ? slot + 4'd1 : slot;
+
   always @(posedge clk) begin
+    slot <= slot_next;
     if (rst) begin
       busy <= 1'b0;
-      slot <= 4'd0;
       cycle <= 4'd0;
       iteration <= 4'd0;
       iterating <= 1'b0;
     end else begin
       if (accept) begin
         busy <= 1'b1;
-        slot <= 4'd0;
         cycle <= 4'd0;
       end else if (handoff) begin
         busy <= 1'b0;
       end else if (busy & ~stall) begin
         if (cycle == 4'd14) begin
           cycle <= 4'd0;
-          slot <= slot + 4'd1;
         end else begin
           cycle <= cycle + 4'd1;
         end
@@ -107,6 +110,62 @@ module cbf_angle_engine (
   wire       psi_column = (slot >= 4'd9);
   wire [2:0] psi_row = psi_column ? slot[2:0] - 3'd7 : slot[2:0] - 3'd1;
 
+  // The same entries for the next cycle's slot, as one-hot operand selects
+  // registered a cycle ahead, so the operand read starts from a register
+  wire       next_phi_column = (slot_next >= 4'd7);
+  wire [2:0] next_phi_row = next_phi_column ? slot_next[2:0] - 3'd6 : slot_next[2:0];
+  wire       next_psi_column = (slot_next >= 4'd9);
+  wire [2:0] next_psi_row = next_psi_column ? slot_next[2:0] - 3'd7 : slot_next[2:0] - 3'd1;
+
+  // The followers are column 2 entries, so their selects are by row, and
+  // the psi top entry is V(1,1) or V(2,2)
+  reg [15:0] phi_pick;
+  reg [7:0]  phi_follower_pick;
+  reg        psi_top_second;
+  reg [15:0] psi_pick;
+  reg [7:0]  psi_follower_pick;
+
+  always @(posedge clk) begin
+    phi_pick <= 16'd1 << {next_phi_row, next_phi_column};
+    phi_follower_pick <= 8'd1 << next_phi_row;
+    psi_top_second <= next_psi_column;
+    psi_pick <= 16'd1 << {next_psi_row, next_psi_column};
+    psi_follower_pick <= 8'd1 << next_psi_row;
+  end
+
+  // Read the entries that the selects pick
+  reg signed [17:0] phi_re;
+  reg signed [17:0] phi_im;
+  reg signed [17:0] phi_follower_re;
+  reg signed [17:0] phi_follower_im;
+  reg signed [17:0] psi_top_re;
+  reg signed [17:0] psi_row_re;
+  reg signed [17:0] psi_follower_re;
+  reg signed [17:0] psi_follower_im;
+  integer pick;
+
+  always @(*) begin
+    phi_re = 18'sd0;
+    phi_im = 18'sd0;
+    phi_follower_re = 18'sd0;
+    phi_follower_im = 18'sd0;
+    psi_top_re = psi_top_second ? v_re[3] : v_re[0];
+    psi_row_re = 18'sd0;
+    psi_follower_re = 18'sd0;
+    psi_follower_im = 18'sd0;
+    for (pick = 0; pick < 16; pick = pick + 1) begin
+      phi_re = phi_re | (v_re[pick] & {18{phi_pick[pick]}});
+      phi_im = phi_im | (v_im[pick] & {18{phi_pick[pick]}});
+      psi_row_re = psi_row_re | (v_re[pick] & {18{psi_pick[pick]}});
+    end
+    for (pick = 0; pick < 8; pick = pick + 1) begin
+      phi_follower_re = phi_follower_re | (v_re[2 * pick + 1] & {18{phi_follower_pick[pick]}});
+      phi_follower_im = phi_follower_im | (v_im[2 * pick + 1] & {18{phi_follower_pick[pick]}});
+      psi_follower_re = psi_follower_re | (v_re[2 * pick + 1] & {18{psi_follower_pick[pick]}});
+      psi_follower_im = psi_follower_im | (v_im[2 * pick + 1] & {18{psi_follower_pick[pick]}});
+    end
+  end
+
   wire phi_active = phi_exists & (~phi_column | two_columns) & ({1'b0, phi_row} <= rows - 4'd2);
   wire psi_active = psi_exists & (~psi_column | two_columns) & ({1'b0, psi_row} <= rows - 4'd1);
 
@@ -125,24 +184,39 @@ module cbf_angle_engine (
   wire signed [17:0] phi_load_b;
 
   cbf_quadrant_select u_phi_quadrant (
-    .x(v_re[phi_entry]),
-    .y(v_im[phi_entry]),
+    .x(phi_re),
+    .y(phi_im),
     .quadrant(phi_quadrant_next),
     .on_axis(phi_on_axis)
   );
 
   cbf_quadrant_rotate u_phi_operand (
     .quadrant(phi_quadrant_next),
-    .x(v_re[phi_entry]),
-    .y(v_im[phi_entry]),
+    .x(phi_re),
+    .y(phi_im),
     .x_rotated(phi_load_x),
     .y_rotated(phi_load_y)
   );
 
+  // Scale the operand to full range, which leaves its angle as it is
+  wire [3:0]         phi_shift_next;
+  wire signed [17:0] phi_scaled_x;
+  wire signed [17:0] phi_scaled_y;
+
+  cbf_operand_scale u_phi_scale (
+    .x_read(phi_re),
+    .y_read(phi_im),
+    .x(phi_load_x),
+    .y(phi_load_y),
+    .shift(phi_shift_next),
+    .x_scaled(phi_scaled_x),
+    .y_scaled(phi_scaled_y)
+  );
+
   cbf_quadrant_rotate u_phi_follower_operand (
     .quadrant(phi_quadrant_next),
-    .x(v_re[phi_follower_entry]),
-    .y(v_im[phi_follower_entry]),
+    .x(phi_follower_re),
+    .y(phi_follower_im),
     .x_rotated(phi_load_a),
     .y_rotated(phi_load_b)
   );
@@ -158,24 +232,38 @@ module cbf_angle_engine (
   wire signed [17:0] psi_load_im_row;
 
   cbf_quadrant_select u_psi_quadrant (
-    .x(v_re[psi_top_entry]),
-    .y(v_re[psi_entry]),
+    .x(psi_top_re),
+    .y(psi_row_re),
     .quadrant(psi_quadrant_next),
     .on_axis(psi_on_axis)
   );
 
   cbf_quadrant_rotate u_psi_operand (
     .quadrant(psi_quadrant_next),
-    .x(v_re[psi_top_entry]),
-    .y(v_re[psi_entry]),
+    .x(psi_top_re),
+    .y(psi_row_re),
     .x_rotated(psi_load_x),
     .y_rotated(psi_load_y)
+  );
+
+  wire [3:0]         psi_shift_next;
+  wire signed [17:0] psi_scaled_x;
+  wire signed [17:0] psi_scaled_y;
+
+  cbf_operand_scale u_psi_scale (
+    .x_read(psi_top_re),
+    .y_read(psi_row_re),
+    .x(psi_load_x),
+    .y(psi_load_y),
+    .shift(psi_shift_next),
+    .x_scaled(psi_scaled_x),
+    .y_scaled(psi_scaled_y)
   );
 
   cbf_quadrant_rotate u_psi_re_operand (
     .quadrant(psi_quadrant_next),
     .x(v_re[1]),
-    .y(v_re[psi_follower_entry]),
+    .y(psi_follower_re),
     .x_rotated(psi_load_re_top),
     .y_rotated(psi_load_re_row)
   );
@@ -183,14 +271,16 @@ module cbf_angle_engine (
   cbf_quadrant_rotate u_psi_im_operand (
     .quadrant(psi_quadrant_next),
     .x(v_im[1]),
-    .y(v_im[psi_follower_entry]),
+    .y(psi_follower_im),
     .x_rotated(psi_load_im_top),
     .y_rotated(psi_load_im_row)
   );
 
-  // Note the quadrant and whether the loop holds
+  // Note the quadrant, the operand shift and whether the loop holds
   reg [1:0] phi_quadrant;
   reg [1:0] psi_quadrant;
+  reg [3:0] phi_shift;
+  reg [3:0] psi_shift;
   reg       phi_hold;
   reg       psi_hold;
 
@@ -198,6 +288,8 @@ module cbf_angle_engine (
     if (load_cycle) begin
       phi_quadrant <= phi_quadrant_next;
       psi_quadrant <= psi_quadrant_next;
+      phi_shift <= phi_shift_next;
+      psi_shift <= psi_shift_next;
       phi_hold <= phi_on_axis | ~phi_active;
       psi_hold <= psi_on_axis | ~psi_active;
     end
@@ -217,8 +309,8 @@ module cbf_angle_engine (
     .clk(clk),
     .load(load_cycle),
     .run(phi_run),
-    .load_x(phi_load_x),
-    .load_y(phi_load_y),
+    .load_x(phi_scaled_x),
+    .load_y(phi_scaled_y),
     .x(phi_x),
     .angle(phi_angle),
     .clockwise(phi_clockwise)
@@ -248,8 +340,8 @@ module cbf_angle_engine (
     .clk(clk),
     .load(load_cycle),
     .run(psi_run),
-    .load_x(psi_load_x),
-    .load_y(psi_load_y),
+    .load_x(psi_scaled_x),
+    .load_y(psi_scaled_y),
     .x(psi_x),
     .angle(psi_angle),
     .clockwise(psi_clockwise)
@@ -297,14 +389,22 @@ module cbf_angle_engine (
   cbf_gain_correct u_psi_im_row_gain (.clk(clk), .value(psi_im_row), .corrected(psi_im_row_gain));
 
   // Skip the correction for a held loop, which has no gain
-  wire signed [17:0] phi_x_result = phi_hold ? phi_x : phi_x_gain;
+  wire signed [17:0] phi_x_unscaled = phi_hold ? phi_x : phi_x_gain;
   wire signed [17:0] phi_a_result = phi_hold ? phi_a : phi_a_gain;
   wire signed [17:0] phi_b_result = phi_hold ? phi_b : phi_b_gain;
-  wire signed [17:0] psi_x_result = psi_hold ? psi_x : psi_x_gain;
+  wire signed [17:0] psi_x_unscaled = psi_hold ? psi_x : psi_x_gain;
   wire signed [17:0] psi_re_top_result = psi_hold ? psi_re_top : psi_re_top_gain;
   wire signed [17:0] psi_re_row_result = psi_hold ? psi_re_row : psi_re_row_gain;
   wire signed [17:0] psi_im_top_result = psi_hold ? psi_im_top : psi_im_top_gain;
   wire signed [17:0] psi_im_row_result = psi_hold ? psi_im_row : psi_im_row_gain;
+
+  // Scale the magnitudes back by their operand shifts; a held loop's value
+  // was shifted left exactly, so it comes back unchanged
+  wire signed [17:0] phi_x_result;
+  wire signed [17:0] psi_x_result;
+
+  cbf_scale_back u_phi_scale_back (.value(phi_x_unscaled), .shift(phi_shift), .result(phi_x_result));
+  cbf_scale_back u_psi_scale_back (.value(psi_x_unscaled), .shift(psi_shift), .result(psi_x_result));
 
   // Load the tone, then write back each slot's results
   integer entry;

@@ -24,7 +24,8 @@ FLAVOURS = os.environ.get("LOOP_FLAVOURS", "SLVT").split(",")
 LOOP_SOURCES = ["cbf_vectoring_loop.v", "cbf_prefix_adder.v"]
 ENGINE_SOURCES = LOOP_SOURCES + [
     "cbf_angle_engine.v", "cbf_rotation_follower.v", "cbf_quadrant_select.v",
-    "cbf_quadrant_rotate.v", "cbf_gain_correct.v", "cbf_phi_quantize.v",
+    "cbf_quadrant_rotate.v", "cbf_gain_correct.v", "cbf_operand_scale.v",
+    "cbf_scale_back.v", "cbf_bit_length.v", "cbf_phi_quantize.v",
     "cbf_psi_quantize.v", "cbf_angle_packer.v"]
 DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*"]
 
