@@ -104,9 +104,9 @@ It runs as follows:
    by -q pi/2. This rotation is exact (a swap and negations), so the loop
    always starts with x > 0 and y >= 0.
 2. Each of the 12 cycles that follow is one micro-rotation. If y >= 0, then
-   x += y >>> i, y -= x >>> i and the angle grows by atan(2^-i). Otherwise the
-   signs are reversed. The followers apply the same step with the sign of the
-   loop's y in the same cycle. The shifts are arithmetic and round towards
+   x += y >>> i, y -= x >>> i, both from the values before the step, and the
+   angle grows by atan(2^-i). Otherwise the signs are reversed. The followers
+   apply the same step with the sign of the loop's y in the same cycle. The shifts are arithmetic and round towards
    minus infinity.
 3. The accumulated residual is clamped to [0, 2^16 - 1] and joined with q,
    which gives the 18-bit angle in [0, 2 pi).

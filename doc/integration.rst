@@ -12,7 +12,7 @@ Outline and pins
 
 The die is 517.32 x 132.84 um (68,720.8 um2), a 4:1 rectangle. Place it
 with its north edge against the channel estimator and its south edge facing
-the MAC. Signal pins are on M4 (north and south edges) and M5 (west edge),
+the MAC. Signal pins are on M5 (north and south edges) and M4 (west edge),
 four tracks apart.
 
 .. list-table::

@@ -4,7 +4,8 @@ Interface of chebec_cbf
 chebec_cbf takes the channel estimates of a sounding on its channel port and
 returns the compressed beamforming report on its report port. Everything you
 need to drive and check the block from its pins is on this page. The numbers
-inside the report (angles and SNR) are defined in :doc:`algorithm`.
+inside the report (angles and SNR) are defined unit by unit in :doc:`ingest`,
+:doc:`math_stage`, :doc:`angle_engine` and :doc:`report_path`.
 
 Ports
 -----
@@ -93,8 +94,9 @@ Every ``ch_*`` input goes straight into a flip-flop: ``ch_data`` and
 with ``ch_ready`` into its valid bit, so no port input fans out inside the
 block. ``ch_ready`` and ``rpt_valid`` come straight from flip-flops. ``rpt_ready`` is
 taken into a two-entry skid buffer, so it may fall at any time without losing
-a beat. ``rpt_valid``, ``rpt_last`` and ``rpt_data`` hold their values while
-``rpt_ready`` is low. The channel port may drop ``ch_valid`` at any cycle.
+a beat. Once ``rpt_valid`` is high, ``rpt_valid``, ``rpt_last`` and
+``rpt_data`` hold until a cycle in which ``rpt_ready`` is high. ``rpt_valid``
+does not wait for ``rpt_ready``. The channel port may drop ``ch_valid`` at any cycle.
 
 Configuration beat
 ------------------
@@ -276,8 +278,8 @@ request arrived first.
      - ``ch_ready`` stays low until a lane frees a word of four slots. No beat
        is dropped.
    * - Configuration queue full (four soundings in flight)
-     - A configuration beat waits with ``ch_ready`` low until the oldest report
-       has been sent.
+     - A configuration beat waits with ``ch_ready`` low until the last tone of
+       the oldest sounding in the queue has been dispatched to a lane.
    * - A streamer read and a packer write on one report buffer macro in one
        cycle
      - The read wins, and the packer keeps the word in its one-word write

@@ -222,9 +222,8 @@ it captures it.
 
 ``rpt_valid``, ``rpt_last`` and ``rpt_data`` are flip-flop outputs. Behind
 them sits a one-beat skid register, and the streamer offers a beat only while
-one of the two is free, a state taken from registers. ``rpt_ready`` only
-selects whether the output registers load, so they hold while it is low and
-no beat is lost.
+one of the two is free, a state taken from registers. The output registers
+load when they hold no beat or ``rpt_ready`` is high.
 
 Where requests meet
 -------------------
