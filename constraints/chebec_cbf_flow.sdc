@@ -62,7 +62,8 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Release scan_en setup in layout
-# scan_en is constant in functional mode and has 5 ns in shift, which the
-# shift mode of sign-off times. Here it would be timed at the functional
-# period and draw repair onto its tree. Hold stays.
+# scan_en is low throughout functional operation. Its setup belongs to the
+# shift period and its 2 ns budget, at which the shift mode of sign-off times
+# it as an input. Here it would be timed at the functional period and draw
+# repair onto its tree. Hold stays, so the layout repairs it.
 set_false_path -setup -from [get_ports scan_en]

@@ -8,10 +8,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan_en high
-# Every flop shifts and every clock gate is held open by its test enable, so
-# this mode times the chains alone.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is a timed input
+# It has the 2 ns budget of every port, so this mode times its switch between
+# shift and capture into the SE pin of every flop and the test enable of every
+# clock gate, besides the chains and the capture paths, all at the shift
+# period. The functional mode holds it low.
 
 # Port groups
 set channel_outputs [get_ports ch_ready]

@@ -43,7 +43,10 @@ puts $summary [format "cell_area_um2 %.1f" [dict get $counts area]]
 # The port budgets count from the register picked as the mean clock arrival
 # when the constraints are read, so reading them on bare wires picked one
 # 34 ps early and made the port paths look that much better than at sign-off.
+# A constraint read stays until another replaces it, so the functional
+# mode's case analysis on scan_en is taken off before the shift mode.
 foreach mode {func shift} {
+  if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
   read_sdc $::env(FLOW_CONSTRAINTS)/chebec_cbf_$mode.sdc
   parasitics $stage
   read_sdc $::env(FLOW_CONSTRAINTS)/chebec_cbf_$mode.sdc
@@ -64,6 +67,20 @@ foreach mode {func shift} {
     close $list
     puts $summary [format "%s_%s setup_wns %.1f setup_tns %.1f hold_wns %.1f" $mode $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+
+    # Paths from scan_en, which only the shift mode times
+    if {$mode eq "shift"} {
+      set from_enable [get_ports scan_en]
+      set setup_path [find_timing_paths -from $from_enable -path_delay max -corner $corner]
+      set hold_path [find_timing_paths -from $from_enable -path_delay min -corner $corner]
+      if {[llength $setup_path] != 1 || [llength $hold_path] != 1} {
+        error "report: no timed path from scan_en in mode $mode at corner $corner"
+      }
+      report_checks -from $from_enable -corner $corner -path_delay min_max -format full_clock_expanded >> $file
+      puts $summary [format "%s_%s scan_en setup_slack %.1f hold_slack %.1f to %s and %s" $mode $corner \
+        [get_property $setup_path slack] [get_property $hold_path slack] \
+        [get_full_name [get_property $setup_path endpoint]] [get_full_name [get_property $hold_path endpoint]]]
+    }
   }
 }
 close $summary
