@@ -683,6 +683,17 @@ def degenerate_run(model):
     return run
 
 
+def psi_quadrant(model, chains, nt):
+    """Quadrant of the psi(Nt,2) loop's operand for one tone."""
+    exponent, h = model["ingest"].normalize(chains, nt)
+    cfg = dict(nt=nt, nc=2, codebook=MU97)
+    v = model["math"].lane_math(h, exponent, cfg)["v"]
+    for key, _x, _y, result in model["angles"].tone_angles(v, cfg)["vectorings"]:
+        if key == ("psi", 1, nt - 1):
+            return result["quadrant"]
+    return None
+
+
 def below_zero_tones(model, rng, nt, count):
     """Tones whose last column 2 entry is slightly negative after column 1's rotations.
 
@@ -690,20 +701,31 @@ def below_zero_tones(model, rng, nt, count):
     exponent shift) leaves that entry a few LSB below zero, which puts the
     psi loop's operand in quadrant 3.
     """
+    # Search with the loop's operand scaling off, the arithmetic that the
+    # committed stimulus was drawn with. A draw that depends on the scaling
+    # takes other tones and shifts every later draw of the run.
+    angles = model["angles"]
+    operand_msb = getattr(angles, "OPERAND_MSB", None)
+    angles.OPERAND_MSB = None
     found = []
     tries = 0
-    while len(found) < count:
-        tries += 1
-        if tries > 200000:
-            raise SystemExit("no tone with psi(%d,2) below 0 found" % nt)
-        chains = [[(rng.randrange(-1, 2), rng.randrange(-1, 2)) if rng.random() > 0.3 else (0, 0)
-                   for _k in range(8)] for _c in range(2)]
-        exponent, h = model["ingest"].normalize(chains, nt)
-        cfg = dict(nt=nt, nc=2, codebook=MU97)
-        v = model["math"].lane_math(h, exponent, cfg)["v"]
-        for key, _x, _y, result in model["angles"].tone_angles(v, cfg)["vectorings"]:
-            if key == ("psi", 1, nt - 1) and result["quadrant"] == 3:
+    try:
+        while len(found) < count:
+            tries += 1
+            if tries > 200000:
+                raise SystemExit("no tone with psi(%d,2) below 0 found" % nt)
+            chains = [[(rng.randrange(-1, 2), rng.randrange(-1, 2)) if rng.random() > 0.3 else (0, 0)
+                       for _k in range(8)] for _c in range(2)]
+            if psi_quadrant(model, chains, nt) == 3:
                 found.append(chains)
+    finally:
+        angles.OPERAND_MSB = operand_msb
+
+    # Check each tone with the model as it is
+    for position, chains in enumerate(found):
+        if psi_quadrant(model, chains, nt) != 3:
+            model["issues"].append("degenerate: the psi(%d,2) operand of tone %d is not below 0 in the model"
+                                   % (nt, position))
     return found
 
 
