@@ -261,6 +261,13 @@ do not depend on the model's arithmetic:
   indices has column 1 on antenna 3 and column 2 on antenna 1, within the
   cosine of half a psi step summed over the tone's psi angles.
 
+The tones of ``degenerate`` whose psi(Nt,2) operand lies below zero are drawn
+with the angle model's operand scaling off (``cbf_angles.OPERAND_MSB =
+None``), the arithmetic that the committed stimulus was drawn with, so that
+the stimulus does not move when the loop's arithmetic changes. The generator
+then fails unless each of these tones has its operand in quadrant 3 in the
+model as it is.
+
 .. list-table:: Hand-worked indices (SU 4/2, SU 6/4, MU 7/5, MU 9/7)
    :header-rows: 1
    :widths: 50 50
