@@ -80,7 +80,8 @@
       "+test=ring",
       "+test=directed",
       "+test=degenerate",
-      "+test=workload"
+      "+test=workload",
+      "+test=accuracy"
     ],
     "timescale": "1ns/1ps"
   },

@@ -238,6 +238,17 @@ Runs
      - every beat against the model; prints ``FIGURE cycles_per_tone`` (the
        larger interval between consecutive last beats, divided by 250) and
        ``FIGURE lanes``
+   * - ``accuracy``
+     - Five soundings of one grouped tone each (Nt 7, 7, 7, 4 and 6, Nc 2,
+       Ng 16, 20 MHz, MU 9/7, noise 900), each closed by a configuration
+       with Nt 0. Chain 0 lies almost on antenna Nt, with parts of at most
+       19 LSB on the other antennas, so that column 1's upper rows are tiny;
+       the tones alternate between the lanes; the report port is always
+       ready
+     - the precision of the angle loops' operands (column 2 of V when
+       column 1 lies almost on antenna Nt)
+     - every beat against the model; the generator checks both rebuilt
+       columns against numpy's SVD of H
 
 Checks made by the generator
 ----------------------------
@@ -259,7 +270,13 @@ do not depend on the model's arithmetic:
   averages of -128 (0x80) in the header of a sounding of zero tones,
 * for the second review's cases 1 and 3, that V rebuilt from the model's
   indices has column 1 on antenna 3 and column 2 on antenna 1, within the
-  cosine of half a psi step summed over the tone's psi angles.
+  cosine of half a psi step summed over the tone's psi angles,
+* for the five tones of ``accuracy``, that each column of V rebuilt from the
+  model's indices lies no more than 0.04 (sine of the angle) farther from
+  the right singular vector of H (numpy's SVD, last row made real) than the
+  column rebuilt from the standard's quantized angles of that singular
+  vector. The angle model before the operand scaling fails this on column 2
+  of all five tones.
 
 The tones of ``degenerate`` whose psi(Nt,2) operand lies below zero are drawn
 with the angle model's operand scaling off (``cbf_angles.OPERAND_MSB =
@@ -348,7 +365,8 @@ Results
 
 ``tests/run_bench.sh`` on the RTL with 2 lanes (``CBF_LANES`` in
 ``cbf_config.vh``), with the vectors written by ``tests/gen_cases.py`` from
-the model of the QR math stage (338 hand checks, none failed):
+the model with the angle loops' operand scaling (348 hand checks, none
+failed):
 
 .. list-table::
    :header-rows: 1
@@ -402,8 +420,18 @@ the model of the QR math stage (338 hand checks, none failed):
      - pass
      - 87,100
      - 112.50 cycles per tone, 225.0 per lane (at most 256)
+   * - ``accuracy``
+     - pass
+     - 3,100
+     -
 
-The eleven runs took 8.4 s of simulation together.
+The twelve runs took 3.1 s of simulation together.
+
+On the RTL before the operand scaling (``rtl/`` of ``743f21e``) with the
+same testbench and vectors, ``accuracy`` fails with all five reports
+different from the model in their angle bits, and so do the eleven other
+runs. That RTL's five reports equal those of the model before
+the scaling bit for bit.
 
 The testbench was seen to fail on bad input: with one bit flipped in an
 expected beat of ``directed`` it reports that beat and ends with

@@ -19,6 +19,7 @@ runs=(
   "+test=directed"
   "+test=degenerate"
   "+test=workload"
+  "+test=accuracy"
 )
 
 # Build once
