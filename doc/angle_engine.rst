@@ -202,6 +202,44 @@ large rounding error, and its follower is rotated by that same phase. Column 2
 then absorbs the difference, and the rebuilt matrix stays as close to the
 input as the float decomposition's, as the chordal errors show.
 
+The check of the whole model (``tests/unit/angle/test_svd.py``) sends each
+tone as a sounding of one tone through the model's ingest parser, math stage
+and angle engine, rebuilds V from the indices, and takes the sine of the
+angle between each rebuilt column and the right singular vector of H from
+numpy's SVD. A column fails when that sine exceeds the one of V rebuilt from
+the standard's quantized angles of the true V on the same tone by more than
+0.04. The tones are the five of the bench run ``accuracy`` and 20,000 random
+full-rank tones of seed 25 shaped like the first: Nt 3 to 8, chain 0 at
+least 500 LSB on antenna Nt and at most 40 LSB on each other antenna, chain
+1 on the other antennas with parts up to 60 to 2,047 LSB. The default run
+takes 17 s and measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Result
+   * - Column 2 of the five tones, and of the standard's angles
+     - 0.009, 0.018, 0.022, 0.008, 0.011, against 0.006, 0.009, 0.007,
+       0.005, 0.007
+   * - Worst excess over the standard's angles, column 2
+     - +0.020 (random tone 4580, Nt 4)
+   * - Worst excess over the standard's angles, column 1
+     - +0.012 (random tone 4875, Nt 3)
+   * - Columns above the bound
+     - 0 of 20,005 tones
+   * - The same run with the operands at register scale (``--unscaled``)
+     - 96 tones above the bound, worst +0.156 (tone 1); FAIL
+   * - 100,000 random tones each of seeds 25 and 26 (``--tones 100000``)
+     - worst +0.031 and +0.032, one tone of each above +0.03, none above
+       the bound
+
+On the worst tones the math stage gives column 1's upper rows as 8 to 18
+LSB. The float decomposition of the math stage's own V already puts column
+2 of those tones 0.024 to 0.028 from the singular vector, and the loops add
+the rest.
+
 Schedule
 --------
 
@@ -421,6 +459,10 @@ below come from that script.
    * - Model accuracy run (see Accuracy), and the same run without the gain
        correction
      - PASS, and FAIL as it must
+   * - Rebuilt V of the whole model against the SVD of H (see Accuracy), and
+       the same with the loops' operands at register scale on 2,000 random
+       tones
+     - PASS, and FAIL as it must (15 tones above the bound)
    * - RTL against the model, 1,200 random and 21 directed tones, every
        codebook, nt 2 to 8, nc 1 and 2, with random output stalls, long
        output bursts, and sparse input. A fifth of the random tones have

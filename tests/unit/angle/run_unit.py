@@ -76,6 +76,21 @@ def main():
     print("  model without gain correction gives %s" % verdict(text))
     results.append(("accuracy fails on a bad model", code != 0 and verdict(text) == "FAIL"))
 
+    # Check V rebuilt through the whole model against the SVD of H
+    code, text = run([sys.executable, os.path.join(HERE, "test_svd.py")],
+                     os.path.join(BUILD, "svd.log"))
+    for line in text.splitlines():
+        if line.startswith(("tone", "column", "over")):
+            print("  " + line)
+    results.append(("rebuilt V against the SVD", code == 0 and verdict(text) == "PASS"))
+    code, text = run([sys.executable, os.path.join(HERE, "test_svd.py"), "--unscaled",
+                      "--tones", "2000"], os.path.join(BUILD, "svd_bad.log"))
+    for line in text.splitlines():
+        if line.startswith("over"):
+            print("  " + line)
+    print("  loop operands at register scale give %s" % verdict(text))
+    results.append(("SVD check fails on unscaled operands", code != 0 and verdict(text) == "FAIL"))
+
     # Check the vectors are those the generator writes
     fresh = os.path.join(BUILD, "cases")
     os.makedirs(fresh, exist_ok=True)
