@@ -54,9 +54,7 @@ if {![info exists ::env(VIEWS_MAIN_REFERENCE)]} {
 
   # Take the functional mode's register and arrival in the other modes
   # Sign-off counts the shift mode's budgets from the register that the
-  # functional mode chose. Shift holds the clock gates' test enable high,
-  # and the timer passes no clock through such a gate, so the arrival is
-  # taken from the functional mode, on the same clock tree.
+  # functional mode chose, on the same clock tree.
   set channel [open $::env(VIEWS_MAIN_REFERENCE)]
   set own_reference $reference
   lassign [string trim [read $channel]] reference early late

@@ -73,23 +73,6 @@ if {$view eq "netlist"} {
   }
 }
 
-# Open the clock gates in scan shift
-# sta passes no clock edge through a clock gate whose test enable is held at
-# 1, which leaves every register behind a gate untimed in shift mode. Each
-# gate's test enable is cut from scan_en in this session, so that the gate
-# times as the open gate that sign-off sees. The view keeps the connection.
-if {$view eq "netlist" && $mode eq "shift"} {
-  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
-  foreach gate $gates {
-    set pin [get_pins [get_full_name $gate]/SE]
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} { fail "clock gate [get_full_name $gate] has no test enable net" ; continue }
-    disconnect_pin [get_full_name $net] $pin
-  }
-  puts "shift: [llength $gates] clock gates taken off scan_en"
-  if {![llength $gates]} { fail "no clock gate found" }
-}
-
 # Read the view's constraints
 # They must stand alone, so a sourced file or a reference pin fails them.
 set sdc $views/${design}_${mode}_$corner.sdc
