@@ -82,7 +82,12 @@ Number formats
      - 16 complex entries of 18-bit two's complement at 2^16 per unit. The
        input is shifted left by one on load, which is exact because every
        input part is below 2^14.
-   * - Loop x, y and followers
+   * - Loop x and y
+     - 18-bit two's complement, the operand shifted left by 0 to 15 bits so
+       that its larger part lies between 2^14 and 2^15. A vector of length
+       2^15 x sqrt(2) grows to 1.647 x 46,341 = 76,300 during a vectoring,
+       which fits.
+   * - Followers
      - 18-bit two's complement at 2^16 per unit. A column norm of 1.0 grows to
        1.647 x 2^16 = 107,937 during a vectoring, which fits.
    * - Angle accumulator
@@ -103,18 +108,28 @@ It runs as follows:
    [q pi/2, (q+1) pi/2), and the operand and every follower pair are rotated
    by -q pi/2. This rotation is exact (a swap and negations), so the loop
    always starts with x > 0 and y >= 0.
-2. Each of the 12 cycles that follow is one micro-rotation. If y >= 0, then
+2. Also on load, the operand alone is shifted left by s bits, the shift that
+   brings the larger of its parts as read to bit 14 (0 when a part already
+   reaches bit 15). A negative part counts as its inverse, which is its
+   magnitude less one, so the shift can be found beside the pre-rotation.
+   The angle does not depend on the scale, and at full range the rounding of
+   the shifts below stays small against the operand however small the entry
+   is.
+3. Each of the 12 cycles that follow is one micro-rotation. If y >= 0, then
    x += y >>> i, y -= x >>> i, both from the values before the step, and the
    angle grows by atan(2^-i). Otherwise the signs are reversed. The followers
    apply the same step with the sign of the loop's y in the same cycle. The shifts are arithmetic and round towards
    minus infinity.
-3. The accumulated residual is clamped to [0, 2^16 - 1] and joined with q,
+4. The accumulated residual is clamped to [0, 2^16 - 1] and joined with q,
    which gives the 18-bit angle in [0, 2 pi).
-4. The magnitude x and the followers are multiplied by about 1/K in two
+5. The magnitude x and the followers are multiplied by about 1/K in two
    pipeline stages. The first stage forms (v >>> 1) + (v >>> 3) - (v >>> 6)
    and, in 10 bits, (v >>> 14) - (v >>> 9) - (v >>> 12), and the second adds
    them. The constant is 0.6072388, which is 2.3e-5 below 1/K for 12
    iterations, so a value that is corrected again and again never grows.
+6. The corrected magnitude is shifted right by s, rounding halves up, which
+   returns it to 2^16 per unit for the write-back. The followers keep their
+   scale throughout.
 
 A phi vectoring takes (Re V(k,c), Im V(k,c)) with V(k,2) as follower when
 c = 1. It writes the corrected magnitude back as Re V(k,c) and the rotated
@@ -131,7 +146,8 @@ Held vectorings
 When x or y of the operand is zero, the vector lies on an axis and its angle is
 exactly q pi/2. The loop and its followers then hold their loaded values for
 the 12 iteration cycles, and the gain correction is skipped because nothing
-picked up the gain. The operand (0, 0) is the zero vector of the second review's rule (C3). It
+picked up the gain. The operand shift of step 2 is undone exactly, because
+the bits that step 6 drops are zero. The operand (0, 0) is the zero vector of the second review's rule (C3). It
 takes q = 0, so it gives angle 0 and leaves the followers unchanged. Every
 vectoring takes the same number of cycles whether it holds or not.
 
@@ -160,14 +176,17 @@ One vectoring differs from atan2 of its own operands by at most
 
    E(m) = 5.46e-4 rad + 17 / m rad
 
-where m is the operand's magnitude in LSB at 2^16 per unit. The first term is
-the CORDIC residual atan(2^-11) = 4.88e-4 rad plus the rounding of the atan
-table. The second term bounds the rounding of the shifts. Each iteration adds
-at most 1.41 LSB of error to the vector, which later iterations grow by at
-most K, so 12 iterations give at most 27.9 LSB against a magnitude of K m. An index can therefore differ
-from the ideal codeword of the loop's operands only when the exact angle lies
-within E(m) of a bin edge. For a typical operand of 0.25 (m = 16,384), E is
-5.5e-4 + 1.0e-3 = 1.6e-3 rad, which is 13% of the 0.0123 rad bin of MU 9/7.
+where m is the operand's magnitude in LSB as the loop runs it, after the
+operand shift. The first term is the CORDIC residual atan(2^-11) = 4.88e-4
+rad plus the rounding of the atan table. The second term bounds the rounding
+of the shifts. Each iteration adds at most 1.41 LSB of error to the vector,
+which later iterations grow by at most K, so 12 iterations give at most 27.9
+LSB against a magnitude of K m. The operand shift brings the larger part of
+every rotating operand to 2^14 or more, so m is at least 16,384 and E is at
+most 5.5e-4 + 1.0e-3 = 1.6e-3 rad, 13% of the 0.0123 rad bin of MU 9/7,
+however small the entry. An index can therefore differ from the ideal
+codeword of the loop's operands only when the exact angle lies within E of a
+bin edge.
 
 The model accuracy run (``tests/unit/angle/test_model.py``, 2,000 random
 unitary tones, half of them 8x2 and half with nt 2 to 8 and nc = 1, MU 9/7,
@@ -182,25 +201,28 @@ seed 7) measured:
    * - Vectorings outside E(m) (33,994 vectorings)
      - 0
    * - Largest rounding term
-     - 2.23 / m rad
+     - 0.94 / m rad
    * - Index different from ideal quantization of the loop's operands
-     - 657, all within E(m) of a bin edge
+     - 636, all within E(m) of a bin edge
    * - phi before quantization against the float decomposition, worst and median
      - 6.0e-2 and 2.7e-4 rad
    * - psi before quantization against the float decomposition, worst and median
-     - 2.2e-3 and 2.5e-4 rad
+     - 3.1e-3 and 2.5e-4 rad
    * - Indices different from the quantized float decomposition
-     - 760 of 33,994 (2.2%)
+     - 741 of 33,994 (2.2%)
    * - Chordal error of V rebuilt from the engine's indices, worst and median
      - 0.0159 and 0.0089
    * - Chordal error of V rebuilt from the float decomposition's indices
      - 0.0166 and 0.0089
 
-The worst phi errors against the float decomposition belong to column 2, after
-a tiny column 1 entry of the same row. The phase of a tiny entry carries a
-large rounding error, and its follower is rotated by that same phase. Column 2
-then absorbs the difference, and the rebuilt matrix stays as close to the
-input as the float decomposition's, as the chordal errors show.
+The worst phi errors against the float decomposition belong to small column
+2 entries, 0.005 of the column on the worst tone. The followers that carry
+column 2 through column 1's vectorings keep their scale, and their shifts
+round by up to about 28 LSB over a vectoring, which moves the phase of so
+small an entry. The rebuilt matrix stays as close to the input as the float
+decomposition's, as the chordal errors show. Random unitary tones seldom
+put column 1 on one antenna, so this run cannot show the loss that the
+next check looks for.
 
 The check of the whole model (``tests/unit/angle/test_svd.py``) sends each
 tone as a sounding of one tone through the model's ingest parser, math stage
@@ -240,6 +262,16 @@ LSB. The float decomposition of the math stage's own V already puts column
 2 of those tones 0.024 to 0.028 from the singular vector, and the loops add
 the rest.
 
+The math stage's degenerate-column rule, which writes column 1's upper rows
+as zero when their energy stays within (2^5)^2 at output scale
+(:doc:`math_stage`, Degenerate tones), is still needed. With the rule taken
+out of the model, the same check finds 61 of its 20,005 tones above the
+bound, worst +0.145 on a Nt = 3 tone whose upper rows leave the math stage
+as 3 LSB, although that V lies within 1e-4 of the singular vectors. V holds
+such rows only to the nearest LSB, and psi(Nt,1) near pi/2 grows that
+rounding into column 2 by |V(Nt,1)| over the upper rows' norm, about 1,200
+on that tone.
+
 Schedule
 --------
 
@@ -252,18 +284,22 @@ A slot is 15 cycles, in which each loop does one vectoring.
    * - Cycle
      - Action of each loop
    * - 0
-     - Read the operands from the V registers, choose the quadrant, pre-rotate
-       and load ``x_reg``, ``y_reg``, ``angle_reg`` and the followers
+     - Read the operands from the V registers, choose the quadrant and the
+       operand shift, pre-rotate and shift, and load ``x_reg``, ``y_reg``,
+       ``angle_reg`` and the followers
    * - 1 to 12
      - Micro-rotation i = cycle - 1
    * - 13
      - Quantize the angle into the index registers, and the first gain stage
    * - 14
-     - Second gain stage, write back into the V registers
+     - Second gain stage, shift the magnitude back, write back into the V
+       registers
 
 The quantized angle is registered 13 cycles after the operand load, and the
 corrected magnitude 14 cycles after it, inside the bound of 15. The next slot
-reads the written values in its cycle 0.
+reads the written values in its cycle 0. The entries that a slot reads are
+decoded from the next cycle's slot number and registered as one-hot selects,
+so the operand read in cycle 0 starts from registers.
 
 The slots follow a fixed order that every tone uses, shown here at Nt = 8 and
 Nc = 2. Cycles count from the first cycle after the tone is taken.
@@ -418,6 +454,13 @@ Registers
    * - ``x_reg``, ``y_reg``, ``angle_reg``
      - 3 x 18
      - Loop state, one set in each vectoring loop
+   * - ``phi_shift``, ``psi_shift``
+     - 2 x 4
+     - Operand shift of each loop's vectoring
+   * - ``phi_pick``, ``psi_pick``, ``phi_follower_pick``,
+       ``psi_follower_pick``, ``psi_top_second``
+     - 16 + 16 + 8 + 8 + 1
+     - One-hot operand selects of the current slot, loaded every cycle
    * - Follower ``a_reg``, ``b_reg``
      - 2 x 18
      - One pair in the phi follower, two in the psi followers

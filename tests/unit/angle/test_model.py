@@ -18,7 +18,8 @@ SCALE = 1 << (15 + cbf_angles.INPUT_SHIFT)
 
 # Stated accuracy of one vectoring against atan2 of its own operands, in rad:
 # the CORDIC residual atan(2^-11), the rounding of the atan table, and a
-# datapath rounding term of 17 LSB over the operand magnitude m (LSB at 2^16)
+# datapath rounding term of 17 LSB over the magnitude m of the operand as the
+# loop runs it, after its operand shift (LSB at 2^16)
 TABLE_ERROR = sum(abs(entry - math.atan(2.0 ** -i) / UNIT)
                   for i, entry in enumerate(cbf_angles.ATAN_TABLE)) * UNIT
 RESIDUAL = math.atan(2.0 ** -(cbf_angles.ITERATIONS - 1))
@@ -144,7 +145,7 @@ def main():
     rng = np.random.default_rng(args.seed)
     phi_bits, psi_bits = cbf_angles.CODEBOOK_BITS[3]
 
-    print("stated accuracy: %.3e rad + %.0f / m rad (m in LSB at 2^16)"
+    print("stated accuracy: %.3e rad + %.0f / m rad (m in LSB at 2^16 after the operand shift)"
           % (RESIDUAL + TABLE_ERROR, ROUNDING))
     loop_failures = 0
     edge_failures = 0
@@ -175,7 +176,7 @@ def main():
             exact = math.atan2(y, x)
             got = outcome["angle"] * UNIT
             error = abs((got - exact + math.pi) % (2 * math.pi) - math.pi)
-            magnitude = math.hypot(x, y)
+            magnitude = math.hypot(x, y) * (1 << outcome["shift"])
             limit = bound(magnitude)
             worst_ratio = max(worst_ratio, (error - RESIDUAL - TABLE_ERROR) * magnitude)
             if error > limit + UNIT:
