@@ -53,7 +53,7 @@ synth-lanes: $(RTL)
 	done
 
 # Floorplan, scan swap and power grid
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl constraints/chebec_cbf_flow.sdc
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl constraints/chebec_cbf_flow.sdc
 $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
 	$(call content_stamp,$(NETLIST) $(FLOORPLAN_SCRIPTS))
 

@@ -244,25 +244,14 @@ if {$marker_sites < 1} { error "floorplan: no room for the top row in the pocket
 odb::dbRow_create $block ROW_CORE_TOP $row_site [dbu $marker_left] [dbu [expr {$core_top - $row_height}]] \
   $top_orient HORIZONTAL $marker_sites [dbu $site_width]
 
-# Place the pins by side
-# The channel port is centred over the channel buffer, above ingest, and the
-# report port sits under the streamer at the east end of the strip. Pins
-# stand four tracks apart and the channel window is just wide enough for its
-# pins, so that they spread evenly about the centre.
+# Place the pins where the released abstract has them
+# The pins were first placed by side, four tracks apart: the channel port
+# centred over the channel buffer, the report port under the streamer at the
+# east end of the strip, and clock, reset and scan on the west edge. Their
+# locations are frozen since then, so the chip level and the abutting
+# channel estimator keep their routes when the netlist changes.
 set strip_top [expr {$core_top - [height_of [lindex $channel_macros 0]]}]
-set channel_ports {ch_valid ch_ready ch_type ch_data*}
-set report_ports {rpt_valid rpt_ready rpt_last rpt_data*}
-set west_ports {core_clk core_rst_n scan_en scan_in* scan_out*}
-set channel_centre [expr {($core_left + $west_margin + $channel_end) / 2.0}]
-set pin_pitch [expr {4 * 0.048}]
-set channel_reach [expr {[llength [get_ports $channel_ports]] * $pin_pitch / 2.0 + 2.0}]
-set_io_pin_constraint -pin_names [get_ports $channel_ports] \
-  -region [format "top:%.3f-%.3f" [expr {$channel_centre - $channel_reach}] [expr {$channel_centre + $channel_reach}]]
-set_io_pin_constraint -pin_names [get_ports $report_ports] \
-  -region [format "bottom:%.3f-%.3f" $report_start $report_end]
-set_io_pin_constraint -pin_names [get_ports $west_ports] \
-  -region [format "left:%.3f-%.3f" $core_bottom $strip_top]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+source $::env(FLOW_DIR)/pins.tcl
 
 # Swap the flops for scan flops
 source $::env(FLOW_DIR)/scan.tcl
