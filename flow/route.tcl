@@ -109,7 +109,12 @@ read_constraints 30
 # Sign-off read an SRAM write-data net that spans four macros and a hold
 # buffer at 335.5 ps against the 320 ps limit, where this stage read it
 # within the limit.
-repair_routed_timing -hold_margin 5 -design_args {-slew_margin 10} \
+# Aim setup 24 ps above zero
+# Sign-off's extraction put the core domain's clock trunk 20 to 27 ps later
+# than this one on the layout with frozen pins, and read a path from the
+# core domain into ingest 11 ps worse, at -2.3 ps. An aim of 12 ps left it
+# at +1.7 ps there.
+repair_routed_timing -setup_margin 24 -hold_margin 5 -design_args {-slew_margin 10} \
   -extract_args [list -exact -ext_model_file $platform/rcx_patterns.rules]
 
 save_stage 5_route
