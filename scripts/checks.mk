@@ -11,7 +11,7 @@ CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/chebec_cbf.v
 CHECK_ROUTED_NETLIST := $(CHECKS)/routed/chebec_cbf.v
 EQUIV_NETLIST ?= $(CHECK_ROUTED_NETLIST)
 
-.PHONY: checks scan-sim reset-sim slvt loop-slack clock-tree clock-floor clock-power equiv measure measure-buffers measure-compare
+.PHONY: checks scan-sim reset-sim slvt loop-slack clock-tree clock-floor clock-power scan-en-slack equiv measure measure-buffers measure-compare
 
 checks: scan-sim reset-sim slvt loop-slack clock-tree equiv
 
@@ -44,6 +44,16 @@ loop-slack: $(CHECK_ROUTED_DB) constraints/chebec_cbf_func.sdc
 	  $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/loop_slack.tcl > $(CHECKS)/loop_slack.log 2>&1; status=$$?; \
 	  grep -E "^(lanes|extracting|lane|LOOP)" $(CHECKS)/loop_slack.log; \
 	  [ $$status -eq 0 ] && grep -q "^LOOP SLACK PASS" $(CHECKS)/loop_slack.log || { echo "loop-slack: failed (exit $$status), see $(CHECKS)/loop_slack.log"; exit 1; }
+
+# Slack of the paths from scan_en in scan shift, on sign-off's parasitics
+SCAN_EN_PARASITICS ?= $(BUILD)/signoff/chebec_cbf/parasitics
+SCAN_EN_SDC ?= constraints/chebec_cbf_shift.sdc
+scan-en-slack: $(CHECK_ROUTED_DB)
+	@mkdir -p $(CHECKS)
+	@CHECK_DB=$< CHECK_SDC=$(SCAN_EN_SDC) CHECK_SPEF_SS=$(SCAN_EN_PARASITICS)/SS.spef CHECK_SPEF_FF=$(SCAN_EN_PARASITICS)/FF.spef \
+	  $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -exit scripts/scan_en_slack.tcl > $(CHECKS)/scan_en_slack.log 2>&1; status=$$?; \
+	  grep -E "^(database|parasitics|constraints|scan_en|SCAN_EN)" $(CHECKS)/scan_en_slack.log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN_EN SLACK PASS" $(CHECKS)/scan_en_slack.log || { echo "scan-en-slack: failed (exit $$status), see $(CHECKS)/scan_en_slack.log"; exit 1; }
 
 # Equivalence of the last netlist with the RTL
 equiv: $(EQUIV_NETLIST) $(RTL)
