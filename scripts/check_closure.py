@@ -26,7 +26,13 @@ def read_summary(path):
         words = line.split()
         if not words:
             continue
-        if words[0] in MODES:
+        if words[0] in MODES and len(words) > 1 and words[1] == "scan_en":
+            # mode scan_en setup_slack S hold_slack H to SETUP_END and HOLD_END
+            if len(words) != 10 or words[2:7:2] != ["setup_slack", "hold_slack", "to"] or words[8] != "and":
+                raise ValueError(f"unparsed line in {path}: {line}")
+            figures[f"{words[0]}.scan_en_setup"] = float(words[3])
+            figures[f"{words[0]}.scan_en_hold"] = float(words[5])
+        elif words[0] in MODES:
             pairs = words[1:]
             if len(pairs) % 2:
                 raise ValueError(f"unparsed line in {path}: {line}")
@@ -72,6 +78,19 @@ def main():
             state = "ok" if value >= 0 else ("pending" if listed else "NEGATIVE")
             print(f"check_closure: {mode:10s} {figure:9s} {value:9.1f} ps  {state}")
             if value < 0 and not listed:
+                failures.append(f"{key} = {value} ps")
+
+    # Check the paths from scan_en, which only the shift mode times
+    for mode in ("shift_slow", "shift_fast"):
+        for figure in ("scan_en_setup", "scan_en_hold"):
+            key = f"{mode}.{figure}"
+            if key not in figures:
+                failures.append(f"{key} missing from {summary}")
+                continue
+            value = figures[key]
+            state = "ok" if value >= 0 else "NEGATIVE"
+            print(f"check_closure: {mode:10s} {figure:13s} {value:9.1f} ps  {state}")
+            if value < 0:
                 failures.append(f"{key} = {value} ps")
 
     # Count the router's markers
