@@ -626,6 +626,35 @@ foreach {level cells} [list clusters $cluster_cells clusters $cluster_cells clus
   puts [format "cts: %s median %.1f ps, spread %.1f to %.1f ps, %d sized up, %d down" $level $median \
     [lindex $sorted 0] [lindex $sorted end] $up $down]
 }
+
+# Keep the leaf drivers' slew in hand
+# Sizing towards the median takes early bank gates down to ICGx1, and one
+# with 7 registers reached 65 ps of clock slew at TT after routing, against
+# sign-off's 60 ps. It read 117 ps at SS here. A leaf driver whose worst
+# register clock slew at SS exceeds 80 ps on the placement estimate is
+# sized up until it does not.
+set slew_limit 80.0
+proc worst_clock_slew {inst} {
+  set worst 0.0
+  foreach iterm [loads_of $inst] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+estimate_parasitics -placement
+set slew_sized 0
+foreach inst $driver_cells {
+  while {[worst_clock_slew $inst] > $slew_limit} {
+    if {![resize $inst 1]} {
+      puts [format "cts: %s keeps %.1f ps of clock slew at its largest size" [$inst getName] [worst_clock_slew $inst]]
+      break
+    }
+    incr slew_sized
+    estimate_parasitics -placement
+  }
+}
+puts "cts: $slew_sized size steps for clock slew"
 delete_clock -all
 foreach inst $trunk_cells { $inst setDoNotTouch 1 }
 detailed_placement
