@@ -49,9 +49,9 @@ repair_timing -setup -few_cells -skip_cell_moves
 # Mend only real hold misses on the global routes
 # A positive aim also pads every end that meets hold narrowly: at 10 ps it
 # added some 1,600 buffers, most of them on scan hops, into the congested
-# strip, and at 5 ps still 1,100. The 5 ps that cover the flow's 4.4 ps of
-# optimism against sign-off (runs/timing_correlation.rst) are added on the
-# extracted routes after detailed routing.
+# strip, and at 5 ps still 1,100. The margin that covers the flow's
+# optimism against sign-off is added on the extracted routes after detailed
+# routing.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin -1
 detailed_placement
@@ -97,6 +97,63 @@ check_placement -verbose
 # Route in detail
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 0
 
+# Bring late port registers nearer the mean clock arrival
+# Sign-off holds every register on a functional port path within 45 ps of
+# their mean arrival. The clock stage balances on placement estimates, and
+# routing brought the ch_ready register, in the pocket beside the exponent
+# macro, 55 ps after the mean there, which sign-off reads about 10 ps lower
+# than this stage. A port register more than 35 ps late that hangs on a
+# leaf buffer moves to the buffer's input net, a stage earlier, and the nets
+# it leaves and joins are routed again before the repair below.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints 30
+set port_inputs [get_ports -quiet {ch_* rpt_ready core_rst_n}]
+set port_outputs [get_ports -quiet {ch_ready rpt_valid rpt_last rpt_data*}]
+set port_registers {}
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells -flat] \
+                [get_fanin -to $port_outputs -startpoints_only -only_cells -flat]] {
+  set name [get_full_name $cell]
+  if {$name ne ""} { lappend port_registers $name }
+}
+set port_registers [lsort -unique $port_registers]
+set arrivals [dict create]
+foreach name $port_registers {
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {$clock_pin eq ""} continue
+  sta::with_output_to_variable text [list report_arrival -scene slow -digits 3 $clock_pin]
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "route: no arrival of core_clk at $name/CLK"
+  }
+  dict set arrivals $name $late
+}
+if {![dict size $arrivals]} { error "route: no port register found" }
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set moves {}
+dict for {name arrival} $arrivals {
+  if {$arrival <= $mean + 35.0} continue
+  set clock_iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
+  set driver [[[$clock_iterm getNet] getFirstOutput] getInst]
+  if {![string match clkbuf_leaf_* [$driver getName]]} continue
+  lappend moves [list $clock_iterm [[$driver findITerm A] getNet] $arrival]
+}
+puts [format "route: %d port registers, mean clock arrival %.1f ps at SS, %d late on a leaf buffer" \
+  [dict size $arrivals] $mean [llength $moves]]
+if {[llength $moves]} {
+  global_route -start_incremental
+  foreach move $moves {
+    lassign $move clock_iterm net arrival
+    set old [$clock_iterm getNet]
+    foreach touched [list $old $net] {
+      if {[$touched getWire] ne "NULL"} { odb::dbWire_destroy [$touched getWire] }
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    puts [format "route: %s at %.1f ps moves from %s to %s" [[$clock_iterm getInst] getName] $arrival [$old getName] [$net getName]]
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_clock_congestion.rpt
+  detailed_route -output_drc $build_dir/reports/5_route_clock_drc.rpt -verbose 0
+}
+
 # Repair on extracted wires
 # Routed clock wires differ from the estimate, so hold is mended again on
 # the extraction, and the router patches what it changed. Every net is
@@ -109,12 +166,14 @@ read_constraints 30
 # Sign-off read an SRAM write-data net that spans four macros and a hold
 # buffer at 335.5 ps against the 320 ps limit, where this stage read it
 # within the limit.
-# Aim setup 24 ps above zero
-# Sign-off's extraction put the core domain's clock trunk 20 to 27 ps later
-# than this one on the layout with frozen pins, and read a path from the
-# core domain into ingest 11 ps worse, at -2.3 ps. An aim of 12 ps left it
-# at +1.7 ps there.
-repair_routed_timing -setup_margin 24 -hold_margin 5 -design_args {-slew_margin 10} \
+# Aim setup 24 ps and hold 10 ps above zero
+# Sign-off's extraction puts the long trunk nets later than this one. On
+# the layout with frozen pins it read the core domain's trunk 20 to 27 ps
+# later and a path from the core domain into ingest 11 ps worse, at -2.3 ps,
+# where an aim of 12 ps left +1.7 ps. With the clock slew guard it read a
+# hold path from the channel buffer into lane 1, captured behind lane 1's
+# spine, 5.4 ps worse than this stage's +4.3 ps.
+repair_routed_timing -setup_margin 24 -hold_margin 10 -design_args {-slew_margin 10} \
   -extract_args [list -exact -ext_model_file $platform/rcx_patterns.rules]
 
 save_stage 5_route
