@@ -371,6 +371,60 @@ standard-cell area in um2. All runs are at two lanes unless stated.
      - 0
      - 103,056
      - ``doc/release.rst``
+   * - 05:34, operand scaling in the angle engines, shift mode timing scan_en, pins by the pin placer (sources of 3f3ffc5)
+     - routed
+     - +19.8
+     - 0
+     - +6.6
+     - 14
+     - 0
+     - 105,007
+     - :doc:`angle_scaling`
+   * - 05:44, the same with the pins of the release abstract (ebb79ff)
+     - routed
+     - +8.7
+     - 0
+     - +3.9
+     - 30
+     - 0
+     - 104,674
+     - :doc:`angle_scaling`
+   * - 05:57, routed repair aiming 12 ps above zero
+     - routed
+     - +12.9
+     - 0
+     - +3.9
+     - 30
+     - 0
+     - 104,673
+     - :doc:`angle_scaling`
+   * - 06:07, routed repair aiming 24 ps above zero (244024f)
+     - routed
+     - +29.3
+     - 0
+     - +3.9
+     - 30
+     - 0
+     - 104,694
+     - :doc:`angle_scaling`
+   * - 06:45, clock slew guard in the clock stage, late port registers moved up a stage after routing (dad0f57 and the port step of f37af74)
+     - routed
+     - +24.9
+     - 0
+     - +4.3
+     - 24
+     - 0
+     - 104,327
+     - :doc:`angle_scaling`
+   * - 06:58, routed repair aiming hold 10 ps above zero (f37af74)
+     - routed
+     - +25.6
+     - 0
+     - +4.3
+     - 24
+     - 0
+     - 105,462
+     - :doc:`angle_scaling`
 
 The lane count comes from :doc:`trial_synthesis`.
 
@@ -382,4 +436,6 @@ on any overflow beyond the figure listed in ``signoff/pending``. The whole
 sign-off of the strap-column flow is in :doc:`signoff_strap_density`, and
 that of release 1.2, with the register bank gates of :doc:`area_power`, in
 :doc:`signoff_clock_gating`. The spare cells of release 1.3 are in :doc:`spare_cells`, and
-the drill of the metal-only ECO path in :doc:`eco_drill`.
+the drill of the metal-only ECO path in :doc:`eco_drill`. The operand
+scaling of the angle engines, the timing of ``scan_en`` and the frozen pins
+of release 1.5 are in :doc:`angle_scaling`.
