@@ -51,8 +51,9 @@ Clock
 ``core_clk`` is the only clock, 900.9 ps in functional mode and 5 ns in scan
 shift. The block builds its own tree from the west pin (the clock plan of
 :doc:`specification`). The clock arrival at the registers, measured by
-``make clock-tree`` on the routed database of release 1.4, is the insertion
-delay that the chip's tree must allow for:
+``make clock-tree`` on the routed database of release 1.5 (in the release
+run's checkout), is the insertion delay that the chip's tree must allow
+for:
 
 .. list-table::
    :header-rows: 1
@@ -62,20 +63,22 @@ delay that the chip's tree must allow for:
      - ``ch_*`` port registers (mean)
      - ``rpt_*`` port registers (mean)
    * - Slow (SS)
-     - 363.2 / 397.2 / 438.2 ps
-     - 405.1 ps
-     - 391.9 ps
+     - 363.9 / 400.0 / 453.9 ps
+     - 411.1 ps
+     - 391.2 ps
    * - Fast (FF)
-     - 224.1 / 261.2 / 305.9 ps
-     - 262.1 ps
-     - 262.0 ps
+     - 228.3 / 265.2 / 316.3 ps
+     - 265.5 ps
+     - 261.1 ps
 
-Against release 1.3 (452.6 / 528.4 ps at SS, 268.0 / 305.1 ps at FF, min /
-max), the latest register comes 90.2 ps earlier at SS and 0.8 ps later at
-FF, and the earliest 89.4 ps and 43.9 ps earlier. Balance your tree to the
-mean at each corner. The SRAM macros are clocked ahead of their read
-registers on purpose (7.3 to 54.8 ps at the slow corner), which gives their
-read data more of the cycle.
+Against release 1.4 (363.2 / 438.2 ps at SS, 224.1 / 305.9 ps at FF, min /
+max), the latest register comes 15.7 ps later at SS and 10.4 ps later at
+FF; these are the exponent macro's 32 read registers. Balance your tree to
+the mean at each corner. Most SRAM macros are clocked ahead of their read
+registers on purpose, which gives their read data more of the cycle: by up
+to 49.8 ps at the slow corner, while two of the report buffer's macros
+(``g_ring[0]`` and ``g_ring[1]``) come 4.5 and 2.4 ps after the mean of
+their read registers.
 
 Port timing
 -----------
@@ -115,10 +118,10 @@ block adds no combinational path between its neighbours.
 
 The timing models are written without a driving cell, so they can read a
 port a little better than sign-off reads it with the specified BUFx4 driver.
-On the views of the release 1.4 layout the fast models read hold up to
-2.3 ps better (``ch_*`` inputs 2.3, reset and scan inputs 1.7 ps) and the
-slow models read setup up to 0.1 ps better (``rpt_ready``); release 1.3's
-models read up to 3.0 and 3.5 ps better. Drive the inputs with a BUFx4 or
+On the views of the release 1.5 layout the fast model reads hold up to
+3.6 ps better (``ch_*`` inputs 3.6, reset and scan inputs 2.6 ps) and the
+slow model reads setup up to 0.3 ps better (``rpt_ready``); release 1.4's
+models read up to 2.3 and 0.1 ps better. Drive the inputs with a BUFx4 or
 weaker, and keep 4 ps of your own hold margin and 4 ps of setup margin on
 the ports. The table of every port group is in
 :doc:`release`.
@@ -136,11 +139,19 @@ Scan
 ----
 
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``, of
-1,402 to 1,404 flip-flops (22,446 in all, at most 1,500 a chain), each ending
+1,413 to 1,416 flip-flops (22,630 in all, at most 1,500 a chain), each ending
 on a flip-flop with a reset. The chains invert, because the scan flip-flops
 have only an inverted output. ``scan_en`` is the shift enable and the test
 enable of every clock gate. Hold it at 0 in functional mode. The SRAMs and
 the 100 spare flip-flops are not scanned.
+
+In scan shift ``scan_en`` is a timed input with the 2 ns budget of every
+port. Its buffer tree reaches the farthest clock gate through a chain of up
+to 27 buffers, so drive it with the same BUFx4 and keep its edge 2 ns or
+less after ``core_clk`` at the block. ``make scan-en-slack`` on the release
+run's parasitics gives setup +853.3 ps at SS and +1,742.5 ps at FF (to a
+clock gate's test enable), and hold +128.2 ps at SS and +44.7 ps at FF (to
+a flip-flop's SE pin).
 
 Power
 -----
@@ -150,9 +161,9 @@ at sign-off is given in :doc:`release` per rail, with every macro at its
 full-rate power (3.0 mW for a 256x256, 1.8 mW for a 256x128 and 0.6 mW for a
 256x32) and the supply ideal at every strap. The chip's own grid drop adds
 to the block's, so budget the chip's grid for 3% less the block's figure.
-On the workload at TT the block draws 120.2 mW in release 1.3, of which
-90.9 mW is the macros' estimate and 29.2 mW the standard cells (sign-off
-power of the 06:58 record run).
+On the workload at TT the block draws 124.5 mW in release 1.5, of which
+90.9 mW is the macros' estimate and 33.6 mW the standard cells, 12.3 mW of
+that in the clock tree (sign-off power of the release run).
 
 Views
 -----
@@ -191,19 +202,17 @@ each with a first line that names its generator. Sign-off rebuilds the
 abstract and compares it with the committed copy, and ``make views``
 compares all three. The netlist is not committed, because of its size
 (13 MB). Take it, with the SPEF and the constraints, from ``make views``.
-The committed abstract is that of release 1.3, which the release 1.4
-layout rebuilds unchanged, and the committed timing models are those of
-release 1.4.
+The committed abstract is that of release 1.3, which the release 1.4 and
+1.5 layouts rebuild unchanged (release 1.5 places every signal pin where
+that abstract has it), and the committed timing models are those of
+release 1.5.
 
 Each view is read again in a fresh session: the GDS in KLayout, the LEF in
 openroad against the layout, and the netlist with the Liberty, SPEF and each
 view's constraints in sta. The netlist with the view constraints must give
-sign-off's port slack within 0.5 ps in both modes, setup and hold. Note that
-sta passes no clock edge through a clock gate whose test enable is held at
-1, which in scan shift leaves every register behind a gate untimed (five in
-six). The check therefore cuts each gate's test enable from ``scan_en`` in
-its shift-mode session, and your own shift-mode timing of the netlist needs
-the same treatment or a timer that passes the clock through an open gate.
+sign-off's port slack within 0.5 ps in both modes, setup and hold. The
+shift-mode constraints leave ``scan_en`` free as a timed input, so the clock
+gates pass the clock in scan shift and every register is timed there.
 
 Spare cells and ECOs
 --------------------

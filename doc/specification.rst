@@ -45,7 +45,7 @@ Targets
    * - Throughput
      - one 8x2 tone per 256 cycles in each lane, sustained
    * - Size
-     - planned at about 80,000 standard cells; 85,961 synthesized cells at
+     - planned at about 80,000 standard cells; 87,695 synthesized cells at
        two lanes, the least lane count (see below); 18 SRAM macros
 
 Architecture
@@ -112,6 +112,8 @@ each lane's math from about 14,200 to 23,800 cells, so release 1.1
 synthesized to 110,093 cells at two lanes. Clock gating of the register banks
 removes the hold multiplexers and brings the block to 85,961 synthesized
 cells (22,446 registers) in release 1.2, which is the corrected planned size.
+The operand scaling of the angle engines in release 1.5 adds 1,734 cells and
+184 registers (87,695 cells, 22,630 registers).
 The sign-off size check allows 1.5 times the planned 80,000.
 
 .. note::
@@ -203,7 +205,7 @@ only after every unit has left reset. The reset timing is in
 Every flip-flop is a scan flip-flop (SDFH, which has only QN, so the chains
 invert). The flow swaps the flops after the floorplan and stitches 16 chains
 by location after the first global placement, each at most 1,500 flops long
-(1,402 to 1,404 in the release) and each ending on a reset flop. ``scan_en`` is the test enable of every clock
+(1,413 to 1,416 in release 1.5) and each ending on a reset flop. ``scan_en`` is the test enable of every clock
 gate, the register bank gates included, so every flop shifts. The SRAMs are
 not scanned.
 

@@ -441,17 +441,27 @@ edge early after reset every run fails at the first reset.
 Mutant survivors
 ----------------
 
-The sign-off mutant check (``signoff run signoff/chebec_cbf.toml --only
-lock,design,bench,coverage,mutants -j 4``, default draw) on the QR math stage
-catches 27 of 30 mutants over all modules (one more was proved equivalent and
-redrawn) and 18 of 20 in control logic (one set aside by the RAM rule). The
-first run caught 17 of 20 in control logic. Its survivor in the degenerate
-count of the math stage (``upper_below`` of lane 1, the match of a row one
-bit below the longest stuck at 0) is caught by the Nt 6 threshold tones that
-were then added to ``degenerate``. Four of the five survivors cannot change a
-report beat for any input, and the fifth changes V by less than the report
-can show, for the reasons below. The same run gave 99.6% line coverage (1,969
-of 1,976) and 99.2% branch coverage (1,159 of 1,168).
+The release run of release 1.5 (``make signoff SIGNOFF_ARGS=--release`` on
+commit ``12a84b0``, started 10:22, default draw) catches 28 of 30 mutants
+over all modules (one more was proved equivalent and redrawn) and 18 of 20
+in control logic (one set aside by the RAM rule), with 99.7% line coverage
+(1,997 of 2,004) and 99.2% branch coverage (1,171 of 1,180). The draw
+follows the netlist, which the operand scaling changed. The survivor of
+release 1.4 in ``cbf_quadrant_rotate`` (first row below) was not drawn this
+time; another change of the same case statement was (mutant 21, the quadrant
+0 arm of lane 1's psi operand never taken), and the bench run ``accuracy``
+catches it. The other four survivors of release 1.4 were drawn again and
+survive again. Three of them cannot change a report beat for
+any input, and the fourth changes V by less than the report can show, for
+the reasons below.
+
+The earlier sign-off mutant check on the QR math stage (``signoff run
+signoff/chebec_cbf.toml --only lock,design,bench,coverage,mutants -j 4``)
+caught 27 of 30 and 18 of 20. The first such run caught 17 of 20 in control
+logic. Its survivor in the degenerate count of the math stage
+(``upper_below`` of lane 1, the match of a row one bit below the longest
+stuck at 0) is caught by the Nt 6 threshold tones that were then added to
+``degenerate``.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +470,7 @@ of 1,976) and 99.2% branch coverage (1,159 of 1,168).
    * - Survivor
      - Outcome
    * - ``cbf_quadrant_rotate`` of the psi operand in lane 1, the match of
-       quadrant 0 stuck at 1
+       quadrant 0 stuck at 1 (release 1.4; not drawn in release 1.5)
      - Unreachable. The mutant changes only the x operand loaded in
        quadrant 3 (x >= 0, y < 0), which becomes x instead of -y. A psi
        operand y is a row's real part after its phi removal, which is never

@@ -3,7 +3,9 @@ ECO drill
 
 The drill exercises the metal-only ECO stage (``make eco ECO=eco/drill``) on
 release 1.4. It is an exercise of the ECO path and is not meant for a
-release. It makes a small late change in three regions that lie far
+release. Its patches and sign-off configuration are meant for a checkout of
+commit ``a6804fa``, whose layout is that of release 1.4. Release 1.5 has a
+layout of its own, which the drill was not run on. It makes a small late change in three regions that lie far
 apart on the die, lane 1 and lane 0 under the channel buffer and the streamer
 beside the report pins, and it adds one register, so that the stage has to
 rewire combinational spares in each region and a spare flop in one of them.
