@@ -10,7 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Leave scan_en free
 # The layout times functional and shift paths in one pass, so that hold
-# repair also covers the chains. Sign-off holds scan_en in each mode.
+# repair also covers the chains. Sign-off holds scan_en low in the functional
+# mode and times it as an input in the shift mode.
 
 # Port groups
 set channel_inputs [get_ports {ch_valid ch_type ch_data[*]}]
